@@ -1,6 +1,4 @@
- When more pages of a set are in use, a way whose version has just
-committed can be replaced while the transport is still sending lines of that
-version, which then open a new entry with its own line count.Crevasse-WAE interface
+Crevasse-WAE interface
 ======================
 
 Crevasse-WAE applies partial page write-backs from a remote peer to host
@@ -198,11 +196,14 @@ are taken first, then the lowest-numbered replaceable way.
 
 A written line is pending until the host completes it. When the pending count
 of a version returns to zero, the slice queues a commit acknowledgement whose
-line field is the number of distinct lines of that version written so far,
-minus one. If a commit of the same page and version is still queued in the
-slice and not yet offered to the top, the two are merged and the queued
-acknowledgement takes the new count. A commit that is already offered is not
-changed, so a second commit of the same page and version can follow it.
+line field is the number of distinct lines of that version written since its
+entry was opened, minus one. If a commit of the same page and version is still
+queued in the slice and not yet offered to the top, the two are merged and the
+queued acknowledgement takes the new count. This holds also in the cycle in
+which the queued acknowledgement moves to the slice's pins, and it is then
+offered with the new count. A commit that is already offered is not changed,
+even before its take has reached the slice, so a second commit of the same
+page and version follows it.
 Acknowledgements of different pages or versions are never merged. A commit
 that reports n lines covers the first n distinct lines of the version in the
 order of acceptance. The number of commit acknowledgements of a version is
@@ -215,7 +216,16 @@ and not dropped as duplicates.
 Stale and duplicate filtering holds only while a page has an entry in its
 slice's table. Once the entry of a committed version has been replaced, the
 transport must not send lines of that version or an older one again. The entry
-of a page is never replaced while at most four pages of its set are in use.
+of a page is never replaced while at most four pages of its set are in use. A
+line sent under that limit is still filtered, or answered with a stale
+acknowledgement, when a record of a further page replaces its page's entry
+while the line is in the engine.
+
+When more pages of a set are in use, a way whose version has just committed
+can be replaced while the transport is still sending lines of that version.
+Those lines open a new entry whose line count starts again at its first line,
+so its commits report only the lines written since it was opened, and the
+rules on commit counts above hold for each entry of a version separately.
 
 Parked records
 ~~~~~~~~~~~~~~
@@ -224,13 +234,15 @@ Each slice has two places for parked records. A parked record is looked up
 again after each commit in its set, after each commit acknowledgement of its
 set leaves the slice, and whenever a place is freed. It leaves its place when
 that lookup succeeds. A record parked behind an earlier record of its page is
-looked up as soon as the earlier one has left. Records
-and read checks of a parked page stay behind the parked record, in order, while
-records of other pages pass. A record for a parked page takes the second place
-if it is free. A record that must park, or that belongs to a parked page, while
-no place is free waits at the head of its slice's queue. A read check of a
-parked page waits at the head of its slice's queue until the parked record has
-left, and the records behind it wait with it. Completions never wait behind records, so a parked
+looked up as soon as the earlier one has left. A record that parks in the cycle
+in which a commit of its set is made, or a commit acknowledgement of its set
+leaves the slice, is looked up again as well. Records and read checks of a
+parked page stay behind the parked record, in order, while records of other
+pages pass. A record for a parked page takes the second place if it is free. A
+record that must park, or that belongs to a parked page, while no place is free
+waits at the head of its slice's queue. A read check of a parked page waits at
+the head of its slice's queue until the parked record has left, and the records
+behind it wait with it. Completions never wait behind records, so a parked
 record is always released.
 
 Read checks
@@ -256,42 +268,53 @@ Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
 A configuration packet stops validation on both streams. It waits until every
-slice has all of its slots free, so that every record accepted before it has
-been written and completed or dropped, then writes its region entry and queues
-its configuration acknowledgement. Records accepted after the packet see the
-new entry. Read checks are not held by a packet.
+slice has all of its slots free and no record accepted before it is still in
+the top, in a waiting register or on a record link, so that every such record
+has been written and completed or dropped. It then writes its region entry and
+queues its configuration acknowledgement. Records accepted after the packet
+see the new entry. Read checks are not held by a packet.
 
 Ordering where requests meet
 ----------------------------
 
-====================================================== =========================
-Requests                                               Outcome
-====================================================== =========================
-records on ``rec0`` and ``rec1`` in one cycle          ``rec0`` is earlier for
-                                                       slices, regions and read
-                                                       checks
-records of one page on one or both streams             looked up in the order
-                                                       of acceptance
-a read check and an earlier record of the same page    read check decided after
-                                                       the record's lookup
-a record and a read check accepted in one cycle        the record is earlier
-a configuration packet and records                     records after the packet
-                                                       see the new entry
-two lookups of one set in consecutive cycles           the second sees the
-                                                       first's update
-a completion and a record on the same way in one cycle completion first
-a commit and a read check of the same page             the read check is
-                                                       granted
-grants, acknowledgements and host writes of different  order is free
-slices
-acknowledgements of one slice                          in the order of the
-                                                       lookups and commits that
-                                                       made them
-reject and configuration acknowledgements and those of order is free
-the slices
-two commits of one page and version still queued       merged, the latest count
-                                                       is reported
-====================================================== =========================
+============================================================ ==============================
+Requests                                                     Outcome
+============================================================ ==============================
+records on ``rec0`` and ``rec1`` in one cycle                ``rec0`` is earlier for
+                                                             slices, regions and read
+                                                             checks
+records of one page on one or both streams                   looked up in the order of
+                                                             acceptance
+a read check and an earlier record of the same page          read check decided after the
+                                                             record's lookup
+a read check and an earlier record still on the slice link   read check sent no earlier
+                                                             than beat 3, and queued behind
+                                                             the record
+a record and a read check accepted in one cycle              the record is earlier
+a configuration packet and records                           earlier records, also those
+                                                             still in the top, retire
+                                                             before the entry is written,
+                                                             and later records see the new
+                                                             entry
+a resend and a later record that replaces its page's entry   the resend is still filtered
+two lookups of one set in consecutive cycles                 the second sees the first's
+                                                             update
+a completion and a record on the same way in one cycle       completion first
+a commit and a read check of the same page                   the read check is granted
+a record that parks as a commit of its set leaves the slice  the record is looked up again
+grants, acknowledgements, host writes of different slices    order is free
+acknowledgements of one slice                                in the order of the lookups
+                                                             and commits that made them
+reject or configuration and slice acknowledgements           order is free
+two commits of one page and version still queued             merged, the latest count is
+                                                             reported
+a commit and its queued commit moving to the pins            merged, offered with the
+                                                             latest count
+a commit and an offered commit of its page and version       not merged, a second commit
+                                                             follows
+a commit while the acknowledgement queue is full             the completion waits in the
+                                                             completion vector
+============================================================ ==============================
 
 Resets
 ------
@@ -425,8 +448,11 @@ Read-check link
 
 ``rck_valid`` is high for one cycle with the page and tag. The top sends a read
 check only against a read-check credit. A slice has ``STALL_DEPTH`` credits and
-returns one when a grant has been taken. A read check and beat 3 of a record on
-the same slice in one cycle are ordered record first.
+returns one when a grant has been taken. The top sends a read check to a slice
+no earlier than the cycle in which beat 3 of every earlier record for that
+slice is at the pins, so a read check never reaches a slice while beats 0 to 2
+of an earlier record are still on the link. A read check and beat 3 of a
+record on the same slice in one cycle are ordered record first.
 
 Acknowledgement and grant links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -452,3 +478,9 @@ Completions reach the slice of their tag as ``cpl_valid`` with the slot. A
 completion sets the slot's bit in the completion vector and is never refused.
 A completion for a slot that is not waiting for one is ignored, and so is a
 completion whose tag names a slice of the other channel.
+
+The page-table pipeline takes a completion from the vector only when the
+slice's acknowledgement queue has room for the commit that it may make, and
+record lookups wait for room in the same way. Until there is room, completions
+stay in the vector with their slots and credits held, so no acknowledgement is
+dropped or overwritten while ``ack_take`` stays low.
