@@ -23,6 +23,12 @@ bench: $(addprefix bench-,$(LEVELS))
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(CHECK_ROOT)/$*.bench
 
+# coverage of both benches over all their runs
+.PHONY: coverage
+coverage: $(addprefix coverage-,$(LEVELS))
+coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage --out $(CHECK_ROOT)/$*.coverage
+
 # constraints and taps on the placed slice and the synthesized top
 .PHONY: early
 early: early-wae_slice early-wae_top
@@ -34,3 +40,15 @@ early-wae_top: build/synth/wae_top/wae_top.v
 # what every landing runs
 .PHONY: ci
 ci: bench synth-wae_slice slice-gpl equivalence-slice-flow synth-wae_top early slice-check-cases xstate scan-shift-wae_slice
+
+# Every level is built from its netlist to GDS, then each is signed off in
+# full, slice first, and the own checks run. Every step runs, and the target
+# fails if any of them did.
+SIGNOFF_CORES ?= 4
+.PHONY: signoff
+signoff: slice-final slice-views top-final top-power-sources-check
+	@status=0; \
+	$(SIGNOFF) run signoff/wae_slice.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/wae_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

@@ -290,17 +290,21 @@ north edge channel for row 0, the channel between rows 0 and 1 for row 1,
 between rows 2 and 3 for row 2, and the south edge channel for row 3. The middle
 channel carries the clock trunk and the completion buses.
 
-The west strip is 64 um wide and holds the ingress, region check, configuration
+The west strip is 76 um wide and holds the ingress, region check, configuration
 decoder, distributor, read-check path and acknowledgement merge. The PLL
 (30 x 24 um) sits R0 at the middle of the west edge, 5 um inside the die, with
 its pins on its east side. A 5 um ring around it holds no cell and no signal
-wire below M8 other than the PLL's own. That leaves 64 - 5 - 30 - 5 = 24 um of
-the strip beside the ring, about 1,500 vertical tracks, for the roughly 1,050
-wires between the strip's halves. The east strip, about 24 um wide, holds the
+wire below M8 other than the PLL's own. That leaves 76 - 5 - 30 - 5 = 36 um of
+the strip beside the ring, about 2,200 vertical tracks on M3, M5 and M7. The
+first estimate of 1,050 wires between the strip's halves left 24 um there,
+but once the tree's hold buffers and the repair buffers were in, about 1,550
+wires crossed the ring's latitude and global routing overflowed beside the
+ring (run record Top back end). The east strip, about 24 um wide, holds the
 gather, channel ``hb0`` in its north half and ``hb1`` in its south half.
 
-The die is 64 + 175 + 12 + 175 + 24 = 450 um wide and 4 x 87 + 5 x 12 = 408 um
-high before the slice outline is fixed.
+With the slice outline of 165.780 x 82.890 um, the die is 443.502 x 390.960
+um: 76 + 165.78 + 12 + 165.78 + 24 um wide and four slice rows with five
+channels of 11.88 um high.
 
 Power
 -----

@@ -1,4 +1,4 @@
-include = "signoff/wae_top.limits.toml"
+include = ["signoff/wae_top.limits.toml", "signoff/wae_top_power.toml"]
 design = "design.json"
 
 # an early run may point this at provisional views of the slice

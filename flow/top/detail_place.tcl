@@ -5,6 +5,15 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_bottom-$top_signal_layer -clock $clock_layer_bottom-$top_signal_layer
 
 read_sdc $::env(TOP_SDC_FUNC)
+
+# The partial blockage beside the pll ring has steered global placement. The
+# legalizer would take it for a full one and fail on the taps beneath it.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 run_hook before_repair
 estimate_parasitics -placement
 
@@ -27,7 +36,6 @@ global_connect
 check_placement -verbose -report_file_name $report_dir/placement.rpt
 
 # no cell in the pll keep-out
-set block [ord::get_db_block]
 set pll_box [[$block findInst u_pll] getBBox]
 set ring [dbu $pll_keepout]
 set keepout [list [expr {[$pll_box xMin] - $ring}] [expr {[$pll_box yMin] - $ring}] \

@@ -43,7 +43,9 @@ source $tracks_script
 
 # slices
 # Rows 2 and 3 are mirrored, so the clock pins of rows 1 and 2 face the middle
-# channel and those of rows 0 and 3 the channels next to it.
+# channel and those of rows 0 and 3 the channels next to it. Each slice is
+# moved by less than a track so that its pins sit on the top's tracks, which
+# the mirrored rows need in particular.
 set slices [get_cells -filter "ref_name == wae_slice" *]
 if {[llength $slices] != 8} {
   stop_flow "expected 8 slices, found [llength $slices]"
@@ -56,9 +58,8 @@ foreach slice $slices {
   set column [expr {$index / 4}]
   set row [expr {$index % 4}]
   set orientation [expr {$row < 2 ? "R0" : "MX"}]
+  place_macro -macro_name $name -location [list $column_x($column) $row_y($row)] -orientation $orientation
   set inst [$block findInst $name]
-  $inst setOrient $orientation
-  $inst setLocation [dbu $column_x($column)] [dbu $row_y($row)]
   $inst setPlacementStatus FIRM
 }
 
@@ -141,6 +142,13 @@ foreach channel $channels {
   set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
   $blockage setSoft
 }
+
+# The strip beside the ring carries every north-south wire between the
+# strip's halves. A partial blockage holds the cells there to a low density,
+# so that their own wiring leaves room for those wires.
+set corridor [odb::dbBlockage_create $block [dbu $keepout_x1] [dbu [expr {$keepout_y0 - $corridor_reach}]] \
+  [dbu $column_x(0)] [dbu [expr {$keepout_y1 + $corridor_reach}]]]
+$corridor setMaxDensity $corridor_density
 
 # rows and taps
 cut_rows -endcap_master $tap_master -halo_width_x $slice_halo -halo_width_y $slice_halo

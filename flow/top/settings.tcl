@@ -7,17 +7,20 @@ file mkdir $report_dir
 set netlist $::env(TOP_NETLIST)
 set slice_lef $::env(TOP_SLICE_LEF)
 set slice_lib $::env(TOP_SLICE_LIB)
+set slice_views [file dirname $slice_lib]
 set pll_lef views/wae_pll.lef
 set pll_lib views/wae_pll_ss.lib
 
 # floorplan sizes in um
-set west_strip 64.0
+set west_strip 76.0
 set east_strip 24.0
 set channel_max 12.0
 set core_margin 1.08
 set slice_halo 1.08
 set pll_inset 5.0
 set pll_keepout 5.0
+set corridor_reach 30.0
+set corridor_density 15
 
 # routing layers of the top
 set top_signal_layer M7
@@ -35,6 +38,53 @@ set bump_pad 16.0
 # placement
 set place_density 0.55
 
+# clock tree
+# The hand-built paths run on SLVT buffers, the strips' trees on LVT, as the
+# slices' do. Clock wires are estimated as M5, because the platform's default
+# clock wire is more than twice as resistive as the layers that the tree is
+# routed on.
+set clock_mux {u_clock_reset[./]u_core_clock_mux[./]u_mux}
+set forward_buffer BUFx16f_ASAP7_75t_SL
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set leaf_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set gate_master ICGx4_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set forward_spacing 200.0
+set trunk_spacing 200.0
+set clock_pin_clearance 2.0
+set clock_wire_layer M5
+set trunk_layer M6
+set branch_layer M7
+set leaf_skew 30
+set max_delay_buffers 12
+
+# M6 and M7 take no even multiple of their least width (M6.W.3 and M7.W.3 of
+# the kit's deck), so the trunk and the branches are drawn at the next width
+# in the technology's width table.
+set trunk_wire_width 0.160
+set trunk_wire_spacing 0.072
+
+# timing repair
+# The trees of the top run 400 ps deep to meet the slices' sinks, and the 5 %
+# derates on their unshared parts take most of the hold time of a scan path,
+# so hold repair is let add buffers up to half the cell count.
+set setup_margin 20
+set hold_margin 10
+set hold_buffer_percent 50
+
+# routing
+set route_calls 3
+set router_seed 1
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# fill, in each threshold flavour, since a gap takes that of its neighbours
+set fill_masters {}
+foreach tag $vt_tags {
+  lappend fill_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+
 # scan
 set scan_chains 16
 # first stage of a wae_sync, its register meta, in the flat netlist's names
@@ -49,6 +99,20 @@ proc read_top_libs {} {
   read_liberty $pll_lib
 }
 
+# Setup is repaired at the slow corner and hold at both, so both corners are
+# loaded from the clock tree on, each with its own views of the slice and PLL.
+proc read_corner_libs {} {
+  global slice_views
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib [corner_libs [string toupper $corner]] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $slice_views/wae_slice_$corner.lib
+    read_liberty -corner $corner views/wae_pll_$corner.lib
+  }
+}
+
 proc read_top_views {} {
   global tech_lef cell_lefs slice_lef pll_lef
   read_lef $tech_lef
@@ -60,12 +124,17 @@ proc read_top_views {} {
   read_top_libs
 }
 
-proc open_stage {odb} {
-  global rc_script thread_count
+proc open_stage {odb {corners ss}} {
+  global rc_script thread_count clock_wire_layer
   set_thread_count $thread_count
-  read_top_libs
+  if {[llength $corners] > 1} {
+    read_corner_libs
+  } else {
+    read_top_libs
+  }
   read_db $odb
   source $rc_script
+  set_wire_rc -clock -layer $clock_wire_layer
 
   # the kit's rules give M8 and M9 no resistance
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
@@ -83,10 +152,90 @@ if {[info exists ::env(TOP_HOOKS)] && $::env(TOP_HOOKS) ne ""} {
   source $::env(TOP_HOOKS)
 }
 
-proc run_hook {name} {
+proc run_hook {name args} {
   if {[info procs hook_$name] ne ""} {
-    hook_$name
+    return [hook_$name {*}$args]
   }
+  return {}
+}
+
+proc corner_slacks {} {
+  set lines {}
+  foreach corner {ss ff} {
+    lappend lines [format "%s  setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps, TNS %9.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  return [join $lines "\n"]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# Late arrivals of the core clock at the forwarded clock ports, the slices'
+# clock pins and the top's own registers. With both corners loaded they are
+# those of the slow one.
+proc clock_figures {} {
+  worst_slack -max
+  set lines {}
+  foreach port {tp_clk hb_clk} {
+    lappend lines [format "%-10s %6.1f ps" $port [late_arrival [get_ports $port]]]
+  }
+  foreach slice [lsort [lmap cell [get_cells -filter "ref_name == wae_slice" *] {get_full_name $cell}]] {
+    lappend lines [format "%-10s %6.1f ps  slew %.1f ps" $slice/clk [late_arrival [get_pins $slice/clk]] \
+      [get_property [get_pins $slice/clk] slew_max_rise]]
+  }
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    if {![get_property [get_property $pin instance] is_macro]} {
+      lappend times [late_arrival $pin]
+    }
+  }
+  lappend lines [format "top registers %d, late arrival %.1f to %.1f ps, mean %.1f ps" [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+  return [join $lines "\n"]
+}
+
+# The router's layers for the hand-built trunk are kept with the nets that
+# carry its wire rule.
+proc trunk_layers {} {
+  global trunk_layer branch_layer
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend nets [$net getName]
+    }
+  }
+  run_hook clock_trunk_layers $nets $trunk_layer-$branch_layer
+}
+
+# Each call of the router goes on from the last one's result. Returns the
+# markers left after each call.
+proc route_in_detail {report} {
+  global route_calls router_seed signal_layer_bottom top_signal_layer
+  set markers {}
+  while {[llength $markers] < $route_calls} {
+    file delete $report
+    detailed_route -output_drc $report -or_seed $router_seed \
+      -bottom_routing_layer $signal_layer_bottom -top_routing_layer $top_signal_layer -verbose 1
+    set count 0
+    if {[file exists $report]} {
+      set file [open $report]
+      set count [llength [lsearch -all [split [read $file] "\n"] "violation type:*"]]
+      close $file
+    }
+    lappend markers $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $markers
 }
 
 proc microns {dbu} {

@@ -167,6 +167,11 @@ set output_delay 350
 set output_slew 40
 set input_cap 0.6
 
+# The slice's tree takes at most 250 ps from its clock pin, and its sinks lie
+# within the skew limit of 100 ps below that.
+set tree_max 250
+set tree_min 150
+
 foreach {corner voltage temperature} {ss 0.63 100 tt 0.70 25 ff 0.77 0} {
   set condition PVT_[string map {. P} [format %.2fV $voltage]]_${temperature}C
   set out [open $out_dir/wae_slice_$corner.lib w]
@@ -226,6 +231,13 @@ foreach {corner voltage temperature} {ss 0.63 100 tt 0.70 25 ff 0.77 0} {
   puts $out "      capacitance : 2.0;"
   puts $out "      related_power_pin : VDD;"
   puts $out "      related_ground_pin : VSS;"
+  foreach {kind value} [list min $tree_min max $tree_max] {
+    puts $out "      timing () {"
+    puts $out "        timing_type : ${kind}_clock_tree_path;"
+    puts $out "        cell_rise (scalar) { values (\"$value\"); }"
+    puts $out "        cell_fall (scalar) { values (\"$value\"); }"
+    puts $out "      }"
+  }
   puts $out "    }"
   foreach {name direction size} [concat $west_ports $east_ports $south_ports] {
     set group [expr {$size == 1 ? "pin" : "bus"}]
