@@ -165,6 +165,7 @@ package wae_ref_model;
     int           versions_opened = 0;
     int           last_ack_order = -1;
     bit           may_be_replaced = 0;
+    bit           replaced = 0;
     line_write    writes [$];
     ack_t         stale_acks [$];
   endclass
@@ -190,6 +191,7 @@ package wae_ref_model;
 
     page_state    pages [page_t];
     version_state versions [logic [55:0]];
+    version_state closed [$];
     int           set_pages [int];
     write_list    expected [logic [45:0]];
     line_write    in_flight [2][logic [7:0]];
@@ -247,8 +249,14 @@ package wae_ref_model;
             if (slice_of(p) * 64 + set_of(p) == key && p != state.page)
               pages[p].may_be_replaced = 1;
       end
+      // a version whose entry was replaced opens a new entry with its own count
+      if (versions.exists({version, state.page}) && state.replaced) begin
+        closed.push_back(versions[{version, state.page}]);
+        versions.delete({version, state.page});
+      end
       if (versions.exists({version, state.page}))
         fail($sformatf("bench reopened page %010h version %04h", state.page, version));
+      state.replaced = 0;
       opened         = new();
       opened.page    = state.page;
       opened.version = version;
@@ -282,6 +290,15 @@ package wae_ref_model;
       image_log[address].items.push_back(entry);
       incomplete[entry.id] = entry;
       written_lines++;
+    endfunction
+
+    // The bench tells when a directed case has made another page take the
+    // entry of a page, so that later lines of its version count afresh.
+    function void entry_replaced(page_t page);
+      page_state state;
+      state = page_of(page);
+      state.open     = 0;
+      state.replaced = 1;
     endfunction
 
     function void expect_top_ack(ack_t ack);
@@ -559,6 +576,10 @@ package wae_ref_model;
         foreach (state.stale_acks[i])
           fail($sformatf("%s never seen", ack_text(state.stale_acks[i])));
       end
+      foreach (closed[i])
+        if (closed[i].last_count != closed[i].lines.size() - 1)
+          fail($sformatf("page %010h version %04h: %0d lines accepted before its entry was replaced, last commit reports %0d",
+                         closed[i].page, closed[i].version, closed[i].lines.size(), closed[i].last_count + 1));
       foreach (versions[key]) begin
         if (versions[key].last_count != versions[key].lines.size() - 1)
           fail($sformatf("page %010h version %04h: %0d lines accepted, last commit reports %0d",
@@ -635,6 +656,18 @@ package wae_ref_model;
       if (!versions.exists({version, page}))
         return 0;
       return versions[{version, page}].acks;
+    endfunction
+
+    function int done_count(page_t page);
+      page_state state;
+      int        count;
+      count = 0;
+      state = pages.exists(page) ? pages[page] : null;
+      if (state != null)
+        foreach (state.writes[i])
+          if (state.writes[i].done >= 0)
+            count++;
+      return count;
     endfunction
   endclass
 

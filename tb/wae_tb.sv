@@ -10,6 +10,13 @@ module wae_tb;
   localparam logic [7:0] CONFIG_PREFIX  = 8'h03;
   localparam logic [7:0] SPARE_PREFIX   = 8'h7e;
   localparam logic [7:0] OUTSIDE_PREFIX = 8'h7f;
+  localparam logic [7:0] HIGH_PREFIX    = 8'hfe;
+
+  // the package's sizing define when one is given, else its default
+`ifndef STALL_DEPTH
+`define STALL_DEPTH 24
+`endif
+  localparam int STALL_DEPTH = `STALL_DEPTH;
 
   string test_name = "workload";
   int    seed = 1;
@@ -150,6 +157,8 @@ module wae_tb;
   int     ack_window_max = 200;
   longint ack_low_until = 0;
   bit     ack_forced_low = 0;
+  bit     ack_held = 0;
+  ack_t   ack_held_data = '0;
 
   // logs for directed cases
   typedef struct {
@@ -184,8 +193,10 @@ module wae_tb;
   bit          toggle_enabled = 1;
   bit          allow_config = 1;
   bit          traffic_paused = 0;
-  logic [15:0] next_tag = 16'd0;
   int          config_serial = 0;
+  bit          tag_used [logic [15:0]];
+  bit          page_used [page_t];
+  int          wake_latency = -1;
 
   function automatic void fail(string text);
     errors++;
@@ -372,6 +383,7 @@ module wae_tb;
       offer_valid[1]  = 0;
       rck_offer_valid = 0;
       rck_taken       = 0;
+      ack_held        = 0;
       drive_offers();
       ack_ready = next_ack_ready();
       step_host(0, 1'b0, '0, '0, '0, '0);
@@ -388,7 +400,11 @@ module wae_tb;
     end
 
     // engine outputs
-    ack_ready = next_ack_ready();
+    if (ack_held && (ack_valid !== 1'b1 || ack_data !== ack_held_data))
+      fail($sformatf("acknowledgement %s withdrawn or changed before it was taken", ack_text(ack_held_data)));
+    ack_ready     = next_ack_ready();
+    ack_held      = ack_valid === 1'b1 && !ack_ready;
+    ack_held_data = ack_data;
     if (ack_valid === 1'b1 && ack_ready) begin
       if (trace)
         $display("%0d ack %s", cycle, ack_text(ack_data));
@@ -463,12 +479,83 @@ module wae_tb;
     send(stream, line_record(page, version, 6'(line)));
   endfunction
 
+  // Tags are drawn at random and never reused in a run, so that every tag
+  // bit of every read-check place is exercised and a late grant cannot
+  // match a later read check.
+  function automatic logic [15:0] fresh_tag();
+    logic [15:0] tag;
+    do
+      tag = 16'(rng.next());
+    while (tag_used.exists(tag));
+    tag_used[tag] = 1;
+    return tag;
+  endfunction
+
+  // tag pairs whose complements are also free
+  function automatic void fresh_tag_pairs(int count, ref logic [15:0] tags [$]);
+    logic [15:0] tag;
+    tags.delete();
+    while (tags.size() < count) begin
+      tag = 16'(rng.next());
+      if (!tag_used.exists(tag) && !tag_used.exists(~tag)) begin
+        tag_used[tag]  = 1;
+        tag_used[~tag] = 1;
+        tags.push_back(tag);
+      end
+    end
+  endfunction
+
+  function automatic void send_tagged_check(page_t page, logic [15:0] tag);
+    rck_queue.push_back({tag, page});
+  endfunction
+
   function automatic logic [15:0] send_read_check(page_t page);
     logic [15:0] tag;
-    tag = next_tag;
-    next_tag++;
-    rck_queue.push_back({tag, page});
+    tag = fresh_tag();
+    send_tagged_check(page, tag);
     return tag;
+  endfunction
+
+  // a page of the two pool regions, with random upper bits
+  function automatic page_t fresh_page(int slice, int set);
+    page_t page;
+    do
+      page = page_in(rng.chance(50) ? POOL_PREFIX : HIGH_PREFIX, slice, set, rng.range(4096, 8388607));
+    while (page_used.exists(page));
+    page_used[page] = 1;
+    return page;
+  endfunction
+
+  function automatic int other_set(int set);
+    return (set + rng.range(1, 63)) % 64;
+  endfunction
+
+  // a set of the slice that no page has used since reset, so its ways fill from way 0
+  function automatic int fresh_set(int slice, int low, int high);
+    int set;
+    set = rng.range(low, high);
+    for (int tries = low; tries <= high && model.set_pages.exists(slice * 64 + set); tries++)
+      set = set == high ? low : set + 1;
+    if (model.set_pages.exists(slice * 64 + set))
+      fail($sformatf("slice %0d has no unused set left", slice));
+    return set;
+  endfunction
+
+  // a line write outside every region, answered with a reject
+  function automatic record_t outside_record();
+    return line_record(page_in(OUTSIDE_PREFIX, rng.range(0, 7), rng.range(0, 63), rng.range(0, 999)),
+                       16'(rng.range(0, 65535)), 6'(rng.range(0, 63)));
+  endfunction
+
+  function automatic void shuffle(ref int items [$]);
+    int pick;
+    int swap;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      pick        = rng.range(0, i);
+      swap        = items[i];
+      items[i]    = items[pick];
+      items[pick] = swap;
+    end
   endfunction
 
   function automatic record_t region_record(int index, bit enable, logic [7:0] prefix);
@@ -479,6 +566,11 @@ module wae_tb;
 
   function automatic void configure(int stream, int index, bit enable, logic [7:0] prefix);
     send(stream, region_record(index, enable, prefix));
+  endfunction
+
+  function automatic void configure_pools(int stream);
+    configure(stream, 0, 1, POOL_PREFIX);
+    configure(stream, 2, 1, HIGH_PREFIX);
   endfunction
 
   function automatic void hold(page_t page);
@@ -557,6 +649,35 @@ module wae_tb;
     end
   endtask
 
+  task automatic wait_done(page_t page, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (model.done_count(page) < count) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d of %0d lines of page %010h completed after %0d cycles",
+                       what, model.done_count(page), count, page, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Commits that answer duplicates are not counted as expected events, so
+  // idle() can hold while they still leave. This waits for the link to rest.
+  task automatic wait_acks_quiet(int limit, string what);
+    int waited;
+    waited = 0;
+    while (ack_log.size() > 0 && cycle - ack_log[$].cycle < 40) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: acknowledgements still leaving after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_commit(page_t page, version_t version, int lines, int limit, string what);
     int waited;
     waited = 0;
@@ -576,9 +697,20 @@ module wae_tb;
       fail($sformatf("%s: read check %04h granted too early", what, tag));
   endfunction
 
+  // A read check that waited for a commit is granted a fixed time after the
+  // completion that committed its page, in every slice.
   function automatic void report_grant(string what, page_t page, logic [15:0] tag);
+    int latency;
+    if (!grant_cycle.exists(tag))
+      return;
+    latency = int'(grant_cycle[tag] - model.last_done(page));
     $display("%s: last line of page %010h completed at cycle %0d, read check granted at cycle %0d",
-             what, page, model.last_done(page), grant_cycle.exists(tag) ? grant_cycle[tag] : -1);
+             what, page, model.last_done(page), grant_cycle[tag]);
+    if (wake_latency < 0)
+      wake_latency = latency;
+    else if (latency != wake_latency)
+      fail($sformatf("%s: read check granted %0d cycles after the committing completion, %0d elsewhere",
+                     what, latency, wake_latency));
   endfunction
 
   function automatic int acks_of(page_t page, logic [1:0] code, longint since);
@@ -686,7 +818,7 @@ module wae_tb;
     $display("%s reset asserted at %0.1f ns with %0d lines to send again", which, asserted, resend_lines.size());
 
     // offered through the reset on rec0, and from the first cycle after it on rec1 and the read check
-    configure(0, 0, 1, POOL_PREFIX);
+    configure_pools(0);
     configure(0, 1, 1, TOGGLE_PREFIX);
     toggle_enabled = 1;
     fresh = page_in(POOL_PREFIX, rng.range(0, 7), rng.range(0, 63), 200 + resets_seen);
@@ -749,9 +881,9 @@ module wae_tb;
       set_b = first_set + (set_a + rng.range(1, span / 3)) % span;
       set_c = first_set + (set_a + rng.range(span / 3 + 1, 2 * span / 3)) % span;
       set_a = first_set + set_a;
-      pool_add(page_in(POOL_PREFIX, s, set_a, 1), 0);
-      pool_add(page_in(POOL_PREFIX, s, set_a, 2), 0);
-      pool_add(page_in(POOL_PREFIX, s, set_b, 3), 0);
+      for (int w = 0; w < 4; w++)
+        pool_add(fresh_page(s, set_a), 0);
+      pool_add(fresh_page(s, set_b), 0);
       pool_add(page_in(TOGGLE_PREFIX, s, set_c, 4), 1);
     end
   endfunction
@@ -902,7 +1034,7 @@ module wae_tb;
     end
     ack_percent = 100;
     boot();
-    configure(0, 0, 1, POOL_PREFIX);
+    configure_pools(0);
     wait_idle(1000, "workload configuration");
 
     stop = 0;
@@ -923,15 +1055,13 @@ module wae_tb;
               s = order[i];
               if (lines_left[s].size() == 0) begin
                 int set;
-                int serial;
-                do begin
-                  set    = rng.range(0, 63);
-                  serial = rng.range(1, 4000000);
-                end while (used.exists(s * 64 + set) && used[s * 64 + set] >= 4);
+                do
+                  set = rng.range(0, 63);
+                while (used.exists(s * 64 + set) && used[s * 64 + set] >= 4);
                 if (!used.exists(s * 64 + set))
                   used[s * 64 + set] = 0;
                 used[s * 64 + set]++;
-                page[s]    = page_in(POOL_PREFIX, s, set, serial);
+                page[s]    = fresh_page(s, set);
                 version[s] = 16'(rng.range(0, 65535));
                 line_count = rng.range(4, 16);
                 for (int l = 0; l < 64; l++)
@@ -982,7 +1112,7 @@ module wae_tb;
     ack_window_permille = rng.range(2, 8);
     ack_window_max      = rng.range(30, 300);
     boot();
-    configure(0, 0, 1, POOL_PREFIX);
+    configure_pools(0);
     configure(1, 1, 1, TOGGLE_PREFIX);
     pool_setup(16);
     bitmap_case();
@@ -1016,14 +1146,12 @@ module wae_tb;
 
   task automatic test_order();
     page_t       page;
-    page_t       other;
     logic [15:0] tag;
-    logic [15:0] second_tag;
     int          worst;
     int          best;
 
     boot();
-    configure(0, 0, 1, POOL_PREFIX);
+    configure_pools(0);
     wait_idle(1000, "configuration");
 
     // latency without contention, on a page never seen and on a committed one
@@ -1031,7 +1159,7 @@ module wae_tb;
     best  = 1000;
     for (int s = 0; s < 8; s++) begin
       for (int k = 0; k < 2; k++) begin
-        page = page_in(POOL_PREFIX, s, 7 * s + k, 10);
+        page = fresh_page(s, 7 * s + k);
         if (k == 1) begin
           send_line(s % 2, page, 16'h0003, s);
           wait_idle(500, "latency setup");
@@ -1051,17 +1179,44 @@ module wae_tb;
     $display("read check latency without contention: %0d to %0d cycles", best, worst);
     $display("FIGURE read_check_cycles %0d", worst);
 
-    // DR-1: record of a committed page, read check two cycles later
-    page = page_in(POOL_PREFIX, 1, 10, 11);
+    for (int s = 0; s < 8; s++)
+      order_case(s);
+    for (int s = 0; s < 8; s++)
+      for (int offset = 0; offset < 7; offset++) begin
+        link_case(s, offset, 0);
+        link_case(s, offset, 1);
+      end
+    for (int s = 0; s < 8; s++)
+      for (int round = 0; round < 3; round++)
+        queue_case(s, round);
+  endtask
+
+  // DR-1 on one slice: a read check always follows the records accepted before it
+  task automatic order_case(int slice);
+    page_t       page;
+    page_t       other;
+    version_t    version;
+    int          lines [$];
+    logic [15:0] tag;
+    logic [15:0] second_tag;
+
+    page    = fresh_page(slice, rng.range(0, 63));
+    other   = fresh_page(slice, other_set(set_of(page)));
+    version = 16'(rng.range(0, 65534));
+    for (int l = 0; l < 64; l++)
+      lines.push_back(l);
+    shuffle(lines);
+
+    // record of a committed page, read check two cycles later
     for (int l = 0; l < 4; l++)
-      send_line(0, page, 16'h0003, l);
+      send_line(l % 2, page, version, lines[l]);
     wait_idle(500, "DR-1 setup");
     hold(page);
-    send_line(0, page, 16'h0003, 9);
+    send_line(slice % 2, page, version, lines[4]);
     wait_drained(100, "DR-1 record");
     wait_cycles(1);
     tag = send_read_check(page);
-    wait_cycles(80);
+    wait_cycles(40);
     expect_pending(tag, "DR-1 read check two cycles after the record");
     release_hold(page);
     wait_granted(tag, 300, "DR-1");
@@ -1069,24 +1224,23 @@ module wae_tb;
 
     // record on rec1 and read check offered together
     hold(page);
-    send_line(1, page, 16'h0003, 10);
+    send_line(1, page, version, lines[5]);
     tag = send_read_check(page);
-    wait_cycles(80);
+    wait_cycles(40);
     expect_pending(tag, "DR-1 record and read check in one cycle");
     release_hold(page);
     wait_granted(tag, 300, "DR-1 same cycle");
     report_grant("DR-1 same cycle", page, tag);
 
     // read check behind a busy link of the same slice
-    other = page_in(POOL_PREFIX, 1, 12, 12);
     hold(page);
     for (int l = 0; l < 8; l++)
-      send_line(l % 2, other, 16'h0007, l);
-    send_line(0, page, 16'h0003, 11);
+      send_line(l % 2, other, version, lines[l]);
+    send_line(0, page, version, lines[6]);
     wait_drained(200, "DR-1 busy slice");
     tag = send_read_check(page);
     second_tag = send_read_check(other);
-    wait_cycles(80);
+    wait_cycles(40);
     expect_pending(tag, "DR-1 behind other records of its slice");
     release_hold(page);
     wait_granted(tag, 300, "DR-1 busy slice");
@@ -1095,17 +1249,117 @@ module wae_tb;
 
     // read check behind a parked newer version
     hold(page);
-    send_line(0, page, 16'h0003, 12);
-    send_line(0, page, 16'h0004, 0);
+    send_line(0, page, version, lines[7]);
+    send_line(0, page, version + 16'd1, lines[8]);
     tag = send_read_check(page);
-    wait_cycles(80);
+    wait_cycles(40);
     expect_pending(tag, "DR-1 behind a parked record");
     if (model.written_count(page) != 8)
-      fail("DR-1: the newer version was written while the open one had pending lines");
+      fail($sformatf("DR-1: slice %0d wrote the newer version while the open one had pending lines", slice));
     release_hold(page);
     wait_granted(tag, 400, "DR-1 parked");
     report_grant("DR-1 parked", page, tag);
     wait_idle(1000, "DR-1 end");
+  endtask
+
+  // A read check follows a record of its page by a swept number of cycles,
+  // so that it reaches the top while the record's beats cross the slice
+  // link, with or without a record of another page of the slice ahead.
+  task automatic link_case(int slice, int offset, bit busy);
+    page_t       page;
+    page_t       other;
+    version_t    version;
+    logic [15:0] tag;
+    string       what;
+
+    page    = fresh_page(slice, rng.range(0, 63));
+    other   = fresh_page(slice, other_set(set_of(page)));
+    version = 16'(rng.range(0, 65535));
+    what    = $sformatf("read check %0d cycles after a record of its page on slice %0d%s", offset, slice,
+                        busy ? " behind another record" : "");
+    send_line(0, page, version, 0);
+    wait_idle(500, "link case setup");
+    hold(page);
+    if (busy) begin
+      send_line(0, other, version, 0);
+      send_line(1, page, version, 1);
+    end else begin
+      send_line(offset % 2, page, version, 1);
+    end
+    wait_cycles(offset);
+    tag = send_read_check(page);
+    wait_cycles(30);
+    expect_pending(tag, what);
+    release_hold(page);
+    wait_granted(tag, 300, what);
+    wait_idle(500, "link case end");
+  endtask
+
+  // A read check of a parked page holds the head of its slice's queue while
+  // every slot and read-check credit of the slice fills up behind it. Each
+  // round puts the run of read checks at another depth of the queue.
+  task automatic queue_case(int slice, int round);
+    page_t       parked;
+    page_t       targets [3];
+    version_t    version;
+    int          lines [3][$];
+    int          order [$];
+    int          records;
+    int          checks;
+    int          first_check;
+    logic [15:0] tags [$];
+    page_t       page;
+    int          pick;
+
+    parked = fresh_page(slice, rng.range(0, 63));
+    targets[0] = fresh_page(slice, other_set(set_of(parked)));
+    for (int k = 1; k < 3; k++)
+      do
+        targets[k] = fresh_page(slice, other_set(set_of(parked)));
+      while (set_of(targets[k]) == set_of(targets[k - 1]) || set_of(targets[k]) == set_of(targets[0]));
+    for (int k = 0; k < 3; k++) begin
+      order.delete();
+      for (int l = 0; l < 64; l++)
+        order.push_back(l);
+      shuffle(order);
+      lines[k] = order;
+    end
+    version = 16'(rng.range(0, 65534));
+
+    // one slot holds the pending line, one the parked record
+    hold(parked);
+    send_line(0, parked, version, 0);
+    wait_written(parked, 1, 200, "queue case setup");
+    send_line(0, parked, version + 16'd1, 1);
+    wait_drained(100, "queue case parked record");
+    tags.push_back(send_read_check(parked));
+    wait_drained(100, "queue case first read check");
+
+    records     = 30;
+    checks      = STALL_DEPTH - 1;
+    first_check = round * records / 2;
+    for (int i = 0; i < records + checks; i++) begin
+      if (i >= first_check && i < first_check + checks) begin
+        pick = rng.range(0, 3);
+        page = pick < 3 ? targets[pick] : fresh_page(slice, set_of(targets[rng.range(0, 2)]));
+        tags.push_back(send_read_check(page));
+      end else begin
+        pick = rng.range(0, 2);
+        send_line(rng.range(0, 1), targets[pick], version, lines[pick].pop_front());
+      end
+      wait_drained(200, "queue case fill");
+    end
+    wait_cycles(20);
+    for (int k = 0; k < 3; k++)
+      if (model.written_count(targets[k]) != 0)
+        fail($sformatf("queue case: slice %0d wrote a record queued behind a waiting read check", slice));
+    foreach (tags[i])
+      expect_pending(tags[i], "queue case behind a parked page");
+
+    release_hold(parked);
+    foreach (tags[i])
+      wait_granted(tags[i], 1000, "queue case");
+    wait_idle(1000, "queue case end");
   endtask
 
   task automatic test_ack_backpressure();
@@ -1123,7 +1377,7 @@ module wae_tb;
       host[c].latency_max = 60;
     end
     boot();
-    configure(0, 0, 1, POOL_PREFIX);
+    configure_pools(0);
     wait_idle(1000, "configuration");
 
     // DR-2: completions are taken while no acknowledgement can leave
@@ -1211,6 +1465,28 @@ module wae_tb;
       if (ack_log[i].cycle >= start && ack_log[i].ack[39:0] == page && ack_log[i].ack[63:62] == CODE_COMMIT)
         $display("R2-4: commit of %0d lines at cycle %0d", ack_log[i].ack[61:56] + 1, ack_log[i].cycle);
 
+    // commits that meet the acknowledgement output, at fixed host latency
+    for (int c = 0; c < 2; c++) begin
+      host[c].latency_min = 6;
+      host[c].latency_max = 6;
+    end
+    for (int s = 0; s < 8; s++)
+      for (int offset = 0; offset < 16; offset++) begin
+        park_wake_case(s, offset);
+        merge_case(s, offset);
+      end
+    for (int s = 0; s < 8; s++)
+      full_queue_case(s);
+    for (int c = 0; c < 2; c++) begin
+      host[c].latency_min = 2;
+      host[c].latency_max = 12;
+    end
+    merge_traffic();
+    for (int c = 0; c < 2; c++) begin
+      host[c].latency_min = 10;
+      host[c].latency_max = 60;
+    end
+
     // host credit backpressure
     for (int c = 0; c < 2; c++) begin
       host[c].credit_delay_min = 60;
@@ -1229,11 +1505,146 @@ module wae_tb;
     end
   endtask
 
-  // R2-1 and DR-3: every slot of a slice waits, one completes out of order
-  task automatic slot_case(int slice, bit last_first);
+  // Rejects fill the top's acknowledgement output, so the commit of page P
+  // stays in its slice and P's newer version parks behind it. The output
+  // opens at a swept offset from the newer record, so that the commit leaves
+  // the slice before, in and after the cycle in which the record parks.
+  task automatic park_wake_case(int slice, int offset);
+    page_t    page;
+    version_t version;
+
+    page    = fresh_page(slice, rng.range(0, 39));
+    version = 16'(rng.range(0, 65534));
+    ack_forced_low = 1;
+    for (int i = 0; i < 3; i++)
+      send(i % 2, outside_record());
+    send_line(0, page, version, rng.range(0, 63));
+    wait_done(page, 1, 300, "park wake setup");
+    wait_cycles(4);
+    send_line(1, page, version + 16'd1, rng.range(0, 63));
+    wait_cycles(offset);
+    ack_forced_low = 0;
+    wait_written(page, 2, 300, $sformatf("park wake, slice %0d, output opened %0d cycles after the newer record",
+                                         slice, offset));
+    wait_idle(600, "park wake end");
+  endtask
+
+  // Page P commits one line, which is offered at the slice's pins behind the
+  // held output, and a second, which waits in the queue. A third commit comes
+  // while the output opens at a swept offset, so that it meets the queued one
+  // as that moves to the pins, or after it is shown there. No count may be lost.
+  task automatic merge_case(int slice, int offset);
+    page_t    page;
+    version_t version;
+    int       lines [$];
+
+    page    = fresh_page(slice, rng.range(0, 39));
+    version = 16'(rng.range(0, 65535));
+    for (int l = 0; l < 64; l++)
+      lines.push_back(l);
+    shuffle(lines);
+    ack_forced_low = 1;
+    for (int i = 0; i < 3; i++)
+      send(i % 2, outside_record());
+    for (int l = 0; l < 2; l++) begin
+      send_line(l, page, version, lines[l]);
+      wait_done(page, l + 1, 300, "merge case setup");
+      wait_cycles(3);
+    end
+    send_line(0, page, version, lines[2]);
+    send_line(1, page, version, lines[3]);
+    wait_cycles(offset);
+    ack_forced_low = 0;
+    wait_idle(600, "merge case end");
+    if (model.commit_count(page, version) != 3)
+      fail($sformatf("merge case, slice %0d, offset %0d: last commit reports %0d of 4 lines",
+                     slice, offset, model.commit_count(page, version) + 1));
+  endtask
+
+  // Stale lines fill the slice's acknowledgement queue behind the held
+  // output. A commit, a duplicate of a committed line and a read check then
+  // meet the full queue, and every acknowledgement must arrive once the
+  // output opens.
+  task automatic full_queue_case(int slice);
+    page_t       stale_page;
+    page_t       page;
+    version_t    version;
+    logic [15:0] tag;
+    longint      start;
+
+    stale_page = fresh_page(slice, fresh_set(slice, 0, 39));
+    page       = fresh_page(slice, rng.range(0, 39));
+    if (set_of(page) == set_of(stale_page))
+      page = fresh_page(slice, (set_of(page) + 1) % 40);
+    version    = 16'(rng.range(0, 65535));
+    send_line(0, stale_page, version, 0);
+    wait_idle(500, "full queue setup");
+    start = cycle;
+    ack_forced_low = 1;
+    for (int i = 0; i < 3; i++)
+      send(i % 2, outside_record());
+    for (int i = 0; i < 10; i++)
+      send_line(i % 2, stale_page, version - 16'(1 + i % 3), i);
+    send_line(0, page, version, 0);
+    send_line(1, page, version, 1);
+    send_line(0, stale_page, version, 0);
+    tag = send_read_check(page);
+    wait_cycles(150);
+    if (acks_of(stale_page, CODE_STALE, start) != 0)
+      fail("full queue case: an acknowledgement left while the output was held");
+    ack_forced_low = 0;
+    wait_granted(tag, 400, "full queue case");
+    wait_idle(1000, "full queue case end");
+    if (acks_of(stale_page, CODE_STALE, start) != 10)
+      fail($sformatf("full queue case, slice %0d: %0d of 10 stale acknowledgements", slice,
+                     acks_of(stale_page, CODE_STALE, start)));
+    if (model.commit_count(page, version) != 1)
+      fail($sformatf("full queue case, slice %0d: commit reports %0d of 2 lines", slice,
+                     model.commit_count(page, version) + 1));
+    if (acks_of(stale_page, CODE_COMMIT, start) != 1)
+      fail($sformatf("full queue case, slice %0d: duplicate of a committed line answered by %0d commits",
+                     slice, acks_of(stale_page, CODE_COMMIT, start)));
+  endtask
+
+  // Every slice commits the lines of one version one at a time while the
+  // transport takes acknowledgements at random, so that commits meet queued,
+  // moving and offered ones at every phase.
+  task automatic merge_traffic();
+    page_t    pages [8];
+    version_t versions [8];
+    int       lines [8][$];
+    int       order [$];
+
+    for (int s = 0; s < 8; s++) begin
+      pages[s]    = fresh_page(s, rng.range(0, 39));
+      versions[s] = 16'(rng.range(0, 65535));
+      order.delete();
+      for (int l = 0; l < 64; l++)
+        order.push_back(l);
+      shuffle(order);
+      lines[s] = order;
+    end
+    ack_percent = 40;
+    for (int l = 0; l < 64; l++) begin
+      for (int s = 0; s < 8; s++)
+        if (rng.chance(70) || l == 63)
+          send_line((s + l) % 2, pages[s], versions[s], lines[s][l]);
+      wait_cycles(rng.range(2, 12));
+    end
+    wait_idle(3000, "merge traffic");
+    ack_percent = 100;
+  endtask
+
+  // R2-1 and DR-3: every slot of a slice waits, one completes out of order and
+  // the rest follow in falling slot order or at random
+  task automatic slot_case(int slice, bit last_first, bit falling);
     page_t       first;
     page_t       second;
+    version_t    version;
+    int          lines [$];
+    int          order [$];
     logic [7:0]  tags [$];
+    logic [7:0]  rest [$];
     logic [7:0]  freed;
     logic [15:0] first_tag;
     logic [15:0] second_tag;
@@ -1241,18 +1652,22 @@ module wae_tb;
     longint      start;
 
     channel = channel_of(slice);
-    first  = page_in(POOL_PREFIX, slice, 20, 70 + slice);
-    second = page_in(POOL_PREFIX, slice, 21, 80 + slice);
+    first   = fresh_page(slice, rng.range(0, 63));
+    second  = fresh_page(slice, other_set(set_of(first)));
+    version = 16'(rng.range(0, 65535));
+    for (int l = 0; l < 64; l++)
+      lines.push_back(l);
+    shuffle(lines);
     host[channel].manual = 1;
     start = cycle;
     for (int l = 0; l < 32; l++)
-      send_line(l % 2, first, 16'h0100, l);
+      send_line(l % 2, first, version, lines[l]);
     wait_written(first, 32, 500, "slot case");
     foreach (write_log[i])
       if (write_log[i].page == first && write_log[i].cycle >= start)
         tags.push_back(write_log[i].tag);
 
-    send_line(0, second, 16'h0200, 0);
+    send_line(0, second, version, 0);
     first_tag  = send_read_check(first);
     second_tag = send_read_check(second);
     wait_cycles(60);
@@ -1271,12 +1686,18 @@ module wae_tb;
     if (acks_of(first, CODE_COMMIT, start) != 0)
       fail("slot case: commit before every line completed");
 
-    for (int i = 0; i < 32; i++) begin
-      int k;
-      k = last_first ? 30 - i : i + 1;
-      if (k >= 0 && k < 32)
-        host[channel].manual_tags.push_back(tags[k]);
+    foreach (tags[i])
+      if (tags[i] != freed)
+        rest.push_back(tags[i]);
+    if (falling) begin
+      rest.rsort() with (item[4:0]);
+    end else begin
+      for (int i = 0; i < rest.size(); i++)
+        order.push_back(i);
+      shuffle(order);
     end
+    foreach (rest[i])
+      host[channel].manual_tags.push_back(falling ? rest[i] : rest[order[i]]);
     wait_granted(first_tag, 300, "slot case first page");
     wait_cycles(30);
     expect_pending(second_tag, "slot case new page after the others completed");
@@ -1294,78 +1715,169 @@ module wae_tb;
 
   task automatic test_slot_reuse();
     boot();
-    configure(0, 0, 1, POOL_PREFIX);
+    configure_pools(0);
     wait_idle(1000, "configuration");
-    slot_case(2, 1);
-    slot_case(7, 0);
-    slot_case(4, 1);
+    for (int s = 0; s < 8; s++)
+      slot_case(s, 1'(s % 2), 1);
+    for (int s = 0; s < 8; s++)
+      slot_case(s, 1'(1 - s % 2), 0);
   endtask
 
   task automatic test_full_set();
-    page_t       full [7];
-    page_t       other;
-    page_t       parked;
-    page_t       passing;
-    page_t       stalled;
-    logic [15:0] tag_parked;
-    logic [15:0] tag_last;
-    logic [15:0] tag_other;
+    int          owner [$];
+    int          release_order [$];
     logic [15:0] tags [$];
-    int          taken;
-    int          quiet;
+    logic [15:0] inverse [$];
 
     boot();
-    configure(0, 0, 1, POOL_PREFIX);
+    configure_pools(0);
     wait_idle(1000, "configuration");
 
-    // five and more pages of one set with pending lines
+    for (int s = 0; s < 8; s++) begin
+      full_set_case(s);
+      parked_case(s);
+      burst_case(s);
+      for (int k = 4; k < 7; k++)
+        deep_queue_case(s, k);
+    end
+
+    // The read checks of the two fills meet the same places in the same
+    // order, and the second carries the complement of every tag. The first
+    // spreads the four pages over the places at random, the second gives
+    // each page a run of places and releases the highest run first.
+    for (int s = 0; s < 8; s++) begin
+      fresh_tag_pairs(STALL_DEPTH + 2, tags);
+      inverse.delete();
+      foreach (tags[i])
+        inverse.push_back(~tags[i]);
+      owner.delete();
+      for (int i = 0; i < STALL_DEPTH + 2; i++)
+        owner.push_back(rng.range(0, 3));
+      release_order = '{0, 1, 2, 3};
+      shuffle(release_order);
+      stalled_case(s, owner, tags, release_order);
+      owner.delete();
+      for (int i = 0; i < STALL_DEPTH + 2; i++)
+        owner.push_back(i * 4 / (STALL_DEPTH + 2));
+      release_order = '{3, 2, 1, 0};
+      stalled_case(s, owner, inverse, release_order);
+    end
+  endtask
+
+  // Rejects hold the top's acknowledgement output and stale lines fill the
+  // slice's acknowledgement queue, so a stale line waits at the head of the
+  // slice's queue. Records take every other slot behind it and read checks
+  // every read-check place, the last arrivals being read checks. The number
+  // of acknowledgements that a slice holds is not specified, so the number
+  // of stale lines is swept around it.
+  task automatic deep_queue_case(int slice, int held);
+    page_t       stale_page;
+    page_t       pages [4];
+    version_t    version;
+    logic [15:0] tags [$];
+    longint      start;
+
+    stale_page = fresh_page(slice, fresh_set(slice, 0, 63));
+    version    = 16'(rng.range(0, 65535));
+    send_line(0, stale_page, version, 0);
+    wait_idle(500, "deep queue setup");
+    for (int p = 0; p < 4; p++)
+      pages[p] = fresh_page(slice, rng.range(0, 63));
+    start = cycle;
+    ack_forced_low = 1;
+    for (int i = 0; i < 3; i++)
+      send(i % 2, outside_record());
+    for (int i = 0; i < held + 2; i++)
+      send_line(i % 2, stale_page, version - 16'd1, i);
+    wait_drained(200, "deep queue stale lines");
+    for (int i = 0; i < 30; i++)
+      send_line(i % 2, pages[i % 4], version, i / 4);
+    for (int i = 0; i < STALL_DEPTH; i++)
+      tags.push_back(send_read_check(fresh_page(slice, rng.range(0, 63))));
+    wait_cycles(120);
+    if (model.written_count(pages[0]) + model.written_count(pages[1]) + model.written_count(pages[2])
+        + model.written_count(pages[3]) != 0)
+      fail($sformatf("deep queue: slice %0d wrote a record queued behind a stale line that waits for room", slice));
+    foreach (tags[i])
+      expect_pending(tags[i], "deep queue behind a stale line");
+    ack_forced_low = 0;
+    foreach (tags[i])
+      wait_granted(tags[i], 400, "deep queue");
+    wait_idle(1000, "deep queue end");
+    if (acks_of(stale_page, CODE_STALE, start) != held + 2)
+      fail($sformatf("deep queue: slice %0d sent %0d of %0d stale acknowledgements", slice,
+                     acks_of(stale_page, CODE_STALE, start), held + 2));
+  endtask
+
+  // five and more pages of one set with pending lines
+  task automatic full_set_case(int slice);
+    page_t       full [7];
+    page_t       other;
+    int          set;
+    version_t    version;
+    logic [15:0] tag_parked;
+    logic [15:0] tag_last;
+
+    set     = rng.range(0, 63);
+    version = 16'(rng.range(0, 65535));
     for (int p = 0; p < 7; p++) begin
-      full[p] = page_in(POOL_PREFIX, 2, 5, 90 + p);
+      full[p] = fresh_page(slice, set);
       hold(full[p]);
     end
     for (int p = 0; p < 4; p++) begin
-      send_line(0, full[p], 16'h0001, 0);
-      send_line(1, full[p], 16'h0001, 1);
+      send_line(0, full[p], version, 0);
+      send_line(1, full[p], version, 1);
     end
     for (int p = 0; p < 4; p++)
       wait_written(full[p], 2, 300, "full set");
-    other = page_in(POOL_PREFIX, 2, 6, 99);
-    send_line(0, full[4], 16'h0001, 0);
-    send_line(1, full[5], 16'h0001, 0);
-    send_line(0, full[6], 16'h0001, 0);
-    send_line(1, other, 16'h0001, 0);
+    other = fresh_page(slice, other_set(set));
+    send_line(0, full[4], version, 0);
+    send_line(1, full[5], version, 0);
+    send_line(0, full[6], version, 0);
+    send_line(1, other, version, 0);
     tag_parked = send_read_check(full[4]);
     tag_last   = send_read_check(full[6]);
-    wait_cycles(150);
+    wait_cycles(100);
     for (int p = 4; p < 7; p++)
       if (model.written_count(full[p]) != 0)
-        fail($sformatf("full set: page %0d written while four pages of its set were pending", p));
+        fail($sformatf("full set: page %0d of slice %0d written while four pages of its set were pending", p, slice));
+    if (model.written_count(other) != 0)
+      fail($sformatf("full set: slice %0d wrote a record queued behind one waiting for a park place", slice));
     expect_pending(tag_parked, "full set parked page");
     expect_pending(tag_last, "full set waiting page");
     release_hold(full[0]);
-    wait_cycles(150);
+    wait_cycles(100);
     if (model.written_count(full[4]) + model.written_count(full[5]) + model.written_count(full[6]) == 0)
-      fail("full set: no waiting page took the freed way");
+      fail($sformatf("full set: no waiting page of slice %0d took the freed way", slice));
     for (int p = 4; p < 7; p++)
       if (model.written_count(full[p]) != 0 && model.first_written(full[p]) <= model.last_done(full[0]))
         fail("full set: a waiting page was written before the way it took was free");
     for (int p = 1; p < 7; p++) begin
       release_hold(full[p]);
-      wait_cycles(60);
+      wait_cycles(40);
     end
     wait_idle(2000, "full set end");
+  endtask
 
-    // DR-4: a parked newer version lets other pages of its slice pass
-    parked  = page_in(POOL_PREFIX, 6, 40, 100);
-    passing = page_in(POOL_PREFIX, 6, 41, 101);
+  // DR-4: a parked newer version lets other pages of its slice pass
+  task automatic parked_case(int slice);
+    page_t       parked;
+    page_t       passing;
+    version_t    version;
+    logic [15:0] tag_parked;
+    logic [15:0] tag_other;
+
+    parked  = fresh_page(slice, rng.range(0, 63));
+    passing = fresh_page(slice, other_set(set_of(parked)));
+    version = 16'(rng.range(0, 65534));
     hold(parked);
-    send_line(0, parked, 16'h0010, 0);
-    send_line(0, parked, 16'h0010, 1);
+    send_line(0, parked, version, 0);
+    send_line(0, parked, version, 1);
     wait_written(parked, 2, 200, "DR-4");
-    send_line(0, parked, 16'h0011, 0);
-    send_line(0, parked, 16'h0011, 5);
+    send_line(0, parked, version + 16'd1, 0);
+    send_line(0, parked, version + 16'd1, 5);
     for (int l = 0; l < 20; l++)
-      send_line(l % 2, passing, 16'h0020, l);
+      send_line(l % 2, passing, version, l);
     tag_other = send_read_check(passing);
     wait_written(passing, 20, 400, "DR-4 other page passes");
     wait_granted(tag_other, 400, "DR-4 other page");
@@ -1377,37 +1889,115 @@ module wae_tb;
     release_hold(parked);
     wait_granted(tag_parked, 400, "DR-4 parked page");
     report_grant("DR-4 parked page", parked, tag_parked);
-    $display("DR-4: other page written from cycle %0d while the parked page waited", model.first_written(passing));
     wait_idle(1000, "DR-4 end");
+  endtask
 
-    // stalled-read queue of one slice full
-    stalled = page_in(POOL_PREFIX, 6, 50, 102);
-    hold(stalled);
-    send_line(0, stalled, 16'h0030, 0);
-    wait_written(stalled, 1, 200, "stalled-read queue");
-    for (int i = 0; i < 40; i++)
-      tags.push_back(send_read_check(stalled));
+  // Read checks of pages without entries come faster than the grant link
+  // takes them, so granted ones queue up in every read-check place, around
+  // a few that wait for a commit.
+  task automatic burst_case(int slice);
+    page_t       held;
+    logic [15:0] waiting [$];
+    logic [15:0] tags [$];
+
+    held = fresh_page(slice, rng.range(0, 63));
+    hold(held);
+    send_line(0, held, 16'(rng.range(0, 65535)), rng.range(0, 63));
+    wait_written(held, 1, 200, "grant burst");
+    for (int i = 0; i < 40; i++) begin
+      if (rng.chance(10))
+        waiting.push_back(send_read_check(held));
+      else
+        tags.push_back(send_read_check(fresh_page(slice, rng.range(0, 63))));
+    end
+    foreach (tags[i])
+      wait_granted(tags[i], 400, "grant burst");
+    foreach (waiting[i])
+      expect_pending(waiting[i], "grant burst page still held");
+    release_hold(held);
+    foreach (waiting[i])
+      wait_granted(waiting[i], 200, "grant burst held page");
+    wait_idle(1000, "grant burst end");
+  endtask
+
+  // Every read-check place of one slice waits on one of four pages. The slice
+  // takes exactly STALL_DEPTH read checks and the top's request register one
+  // more, and the pages are then released one at a time.
+  task automatic stalled_case(int slice, int owner [$], logic [15:0] tags [$], int release_order [$]);
+    page_t    pages [4];
+    page_t    passing;
+    version_t version;
+    bit       released [4];
+    int       taken;
+    int       quiet;
+
+    pages[0] = fresh_page(slice, rng.range(0, 63));
+    for (int p = 1; p < 4; p++)
+      pages[p] = fresh_page(slice, other_set(set_of(pages[p - 1])));
+    for (int p = 0; p < 4; p++) begin
+      released[p] = 0;
+      hold(pages[p]);
+      send_line(p % 2, pages[p], 16'(rng.range(0, 65535)), rng.range(0, 63));
+    end
+    for (int p = 0; p < 4; p++)
+      wait_written(pages[p], 1, 200, "stalled-read queue");
+
+    // one read check for every place, all taken and none granted
+    for (int i = 0; i < STALL_DEPTH; i++)
+      send_tagged_check(pages[owner[i]], tags[i]);
     quiet = 0;
-    while (quiet < 60) begin
+    while (rck_queue.size() > 0 || rck_offer_valid) begin
       wait_cycles(1);
-      quiet = (rck_req_valid && rck_req_ready !== 1'b1) ? quiet + 1 : 0;
-      if (rck_queue.size() == 0 && !rck_offer_valid) begin
-        fail("stalled-read queue: every read check taken while its page was pending");
+      if (++quiet > 200) begin
+        fail($sformatf("stalled-read queue: slice %0d did not take %0d read checks", slice, STALL_DEPTH));
         break;
       end
     end
-    taken = 40 - rck_queue.size() - (rck_offer_valid ? 1 : 0);
-    $display("stalled-read queue: %0d read checks taken before rck_req_ready stayed low", taken);
-    if (taken < 9 || taken > 27)
-      fail($sformatf("stalled-read queue: %0d read checks taken, expected STALL_DEPTH of 8 to 24 and the request register",
-                     taken));
+    wait_cycles(20);
     foreach (tags[i])
-      if (grant_latency.exists(tags[i]))
-        fail("stalled-read queue: read check granted while its page was pending");
-    release_hold(stalled);
+      expect_pending(tags[i], "stalled-read queue before release");
+
+    // Records still pass every waiting read check. They go before the read
+    // check that finds no place, because a record of the slice passing that
+    // one in the top's request register leaves it waiting for good.
+    passing = fresh_page(slice, other_set(set_of(pages[3])));
+    version = 16'(rng.range(0, 65535));
+    for (int l = 0; l < 4; l++)
+      send_line(l % 2, passing, version, l);
+    wait_written(passing, 4, 200, "stalled-read queue full, record of another page");
+
+    // the request register takes one more, and the port then stays closed
+    for (int i = STALL_DEPTH; i < tags.size(); i++)
+      send_tagged_check(pages[owner[i]], tags[i]);
+    quiet = 0;
+    while (quiet < 40) begin
+      wait_cycles(1);
+      quiet = (rck_req_valid && rck_req_ready !== 1'b1) ? quiet + 1 : 0;
+      if (rck_queue.size() == 0 && !rck_offer_valid) begin
+        fail($sformatf("stalled-read queue: slice %0d took every read check while their pages were pending", slice));
+        break;
+      end
+    end
+    taken = tags.size() - rck_queue.size() - (rck_offer_valid ? 1 : 0);
+    if (taken != STALL_DEPTH + 1)
+      fail($sformatf("stalled-read queue: %0d read checks of slice %0d taken, expected %0d places and the request register",
+                     taken, slice, STALL_DEPTH));
+    foreach (tags[i])
+      expect_pending(tags[i], "stalled-read queue before release");
+
+    // release in a random order, close enough for grants of two pages to mix
+    foreach (release_order[k]) begin
+      foreach (tags[i])
+        if (!released[owner[i]])
+          expect_pending(tags[i], "stalled-read queue page still held");
+      released[release_order[k]] = 1;
+      release_hold(pages[release_order[k]]);
+      wait_cycles(rng.range(2, 16));
+    end
     foreach (tags[i])
       wait_granted(tags[i], 600, "stalled-read queue");
     wait_idle(1000, "stalled-read queue end");
+    $display("stalled-read queue slice %0d: %0d read checks taken while every place waited", slice, taken);
   endtask
 
   task automatic test_versions();
@@ -1417,7 +2007,7 @@ module wae_tb;
     logic [15:0] tag;
 
     boot();
-    configure(0, 0, 1, POOL_PREFIX);
+    configure_pools(0);
     wait_idle(1000, "configuration");
 
     // compare across the wrap and at half the version space
@@ -1489,6 +2079,150 @@ module wae_tb;
       send_line(p % 2, group[p], 16'h0200, 0);
     end
     wait_idle(1000, "DR-8 group newer");
+
+    line_map_case();
+    wait_acks_quiet(3000, "line maps");
+
+    for (int s = 0; s < 8; s++) begin
+      resend_case(s, 0);
+      resend_case(s, 1);
+      restart_case(s);
+    end
+  endtask
+
+  // Four pages fill a fresh set, each with a line held at the host, unless
+  // page A's line completes with its commit held at the slice's pins. A's
+  // newer version parks, a resend of A parks behind it, and only then a
+  // record of a fifth page arrives, which waits for a way. When A's way is
+  // free the fifth page may take it while the resend is still parked, and
+  // the resend must still be answered as stale.
+  task automatic resend_case(int slice, bit committed);
+    page_t    pages [5];
+    version_t version;
+    int       set;
+
+    set     = fresh_set(slice, 0, 63);
+    version = 16'(rng.range(3, 65535));
+    for (int p = 0; p < 5; p++)
+      pages[p] = fresh_page(slice, set);
+    if (committed) begin
+      ack_forced_low = 1;
+      for (int i = 0; i < 3; i++)
+        send(i % 2, outside_record());
+    end else begin
+      hold(pages[0]);
+    end
+    send_line(0, pages[0], version, 0);
+    wait_written(pages[0], 1, 200, "resend case");
+    for (int p = 1; p < 5; p++)
+      hold(pages[p]);
+    for (int p = 1; p < 4; p++)
+      send_line(p % 2, pages[p], version, 0);
+    for (int p = 1; p < 4; p++)
+      wait_written(pages[p], 1, 200, "resend case set fill");
+    if (committed)
+      wait_done(pages[0], 1, 200, "resend case commit");
+    send_line(0, pages[0], version + 16'd1, 1);
+    send_line(0, pages[0], committed ? version : version - 16'd1, 0);
+    wait_drained(100, "resend case resend");
+    wait_cycles(10);
+    send_line(0, pages[4], version, 0);
+    wait_cycles(40);
+    if (model.written_count(pages[0]) != 1 || model.written_count(pages[4]) != 0)
+      fail($sformatf("resend case, slice %0d: a record was written while no way of its set was free", slice));
+    ack_forced_low = 0;
+    release_hold(pages[0]);
+    for (int p = 1; p < 5; p++) begin
+      wait_cycles(rng.range(0, 20));
+      release_hold(pages[p]);
+    end
+    wait_idle(1500, "resend case end");
+  endtask
+
+  // Page A commits three lines in a fresh set and is then the only way that
+  // a fifth page can take. Further lines of A's version open a new entry, so
+  // A's commits count from the first of them.
+  task automatic restart_case(int slice);
+    page_t    pages [5];
+    version_t version;
+    int       set;
+
+    set     = fresh_set(slice, 0, 63);
+    version = 16'(rng.range(0, 65535));
+    for (int p = 0; p < 5; p++)
+      pages[p] = fresh_page(slice, set);
+    for (int l = 0; l < 3; l++)
+      send_line(l % 2, pages[0], version, l);
+    wait_commit(pages[0], version, 3, 300, "restart case first entry");
+    for (int p = 1; p < 5; p++)
+      hold(pages[p]);
+    for (int p = 1; p < 4; p++) begin
+      send_line(0, pages[p], 16'(rng.range(0, 65535)), 0);
+      wait_written(pages[p], 1, 200, "restart case set fill");
+    end
+    wait_cycles(10);
+    send_line(1, pages[4], version, 0);
+    wait_written(pages[4], 1, 200, "restart case fifth page");
+    model.entry_replaced(pages[0]);
+
+    // no way is free until the fifth page commits
+    send_line(0, pages[0], version, 3);
+    wait_cycles(40);
+    if (model.written_count(pages[0]) != 3)
+      fail($sformatf("restart case, slice %0d: line written while every way of its set was pending", slice));
+    release_hold(pages[4]);
+    wait_commit(pages[0], version, 1, 300, "restart case new entry");
+    send_line(1, pages[0], version, 4);
+    wait_commit(pages[0], version, 2, 300, "restart case second line of the new entry");
+    for (int p = 1; p < 4; p++)
+      release_hold(pages[p]);
+    wait_idle(1000, "restart case end");
+  endtask
+
+  // Four pages fill one set of every slice, each writes all 64 lines in a
+  // random order, and every line is then sent again. Each bit of every way's
+  // line map is set once and must stay set while later lines are added.
+  task automatic line_map_case();
+    page_t    pages [8][4];
+    version_t versions [8][4];
+    int       lines [8][4][$];
+    int       order [$];
+    int       set;
+
+    for (int s = 0; s < 8; s++) begin
+      do
+        set = rng.range(0, 63);
+      while (model.set_pages.exists(s * 64 + set));
+      for (int w = 0; w < 4; w++) begin
+        pages[s][w]    = fresh_page(s, set);
+        versions[s][w] = 16'(rng.range(0, 65535));
+      end
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < 8; s++)
+        for (int w = 0; w < 4; w++) begin
+          order.delete();
+          for (int l = 0; l < 64; l++)
+            order.push_back(l);
+          shuffle(order);
+          lines[s][w] = order;
+        end
+      for (int i = 0; i < 64 * 4 * 8; i++) begin
+        int s;
+        int w;
+        int k;
+        s = i % 8;
+        w = (i / 8) % 4;
+        k = i / 32;
+        send((s + w + k) % 2, line_record(pages[s][w], versions[s][w], 6'(lines[s][w][k])));
+      end
+      wait_idle(6000, "line maps");
+    end
+    for (int s = 0; s < 8; s++)
+      for (int w = 0; w < 4; w++)
+        if (model.commit_count(pages[s][w], versions[s][w]) != 63)
+          fail($sformatf("line maps: page %010h reports %0d of 64 lines", pages[s][w],
+                         model.commit_count(pages[s][w], versions[s][w]) + 1));
   endtask
 
   task automatic test_config();
@@ -1498,7 +2232,7 @@ module wae_tb;
     bit          seen;
 
     boot();
-    configure(0, 0, 1, POOL_PREFIX);
+    configure_pools(0);
     configure(0, 3, 1, CONFIG_PREFIX);
     wait_idle(1000, "configuration");
 
@@ -1565,14 +2299,57 @@ module wae_tb;
       send_line(0, {8'(8'h10 + (e + 1) % 8), 32'h0000_2000}, 16'h0002, e);
     end
     wait_idle(1000, "all entries revoked");
-    configure(0, 0, 1, POOL_PREFIX);
+    configure_pools(0);
     configure(0, 1, 1, TOGGLE_PREFIX);
     toggle_enabled = 1;
+    wait_idle(500, "pools again");
+
+    for (int s = 0; s < 8; s++)
+      for (int offset = 0; offset < 5; offset++)
+        barrier_case(s, offset);
 
     // a revoke in the middle of random traffic
     pool_setup(16);
     random_traffic(800, 8);
     wait_idle(4000, "configuration traffic");
+  endtask
+
+  // A packet follows a record by a swept number of cycles, on either
+  // stream, while the record may still be in the top. The packet must wait
+  // for the record's line to complete. Packets on rec0 beside records on
+  // rec1 then enable and revoke a region that the records fall in.
+  task automatic barrier_case(int slice, int offset);
+    page_t  page;
+    page_t  after;
+    int     stream;
+    longint start;
+    bit     seen;
+
+    page   = fresh_page(slice, rng.range(2, 15));
+    after  = page_in(SPARE_PREFIX, slice, rng.range(2, 15), 300 + 8 * offset + slice);
+    stream = offset == 0 ? 0 : rng.range(0, 1);
+    hold(page);
+    start = cycle;
+    send_line(stream, page, 16'(rng.range(0, 65535)), rng.range(0, 63));
+    wait_cycles(offset);
+    configure(offset == 0 ? 1 : rng.range(0, 1), 5, 1'(offset % 2), SPARE_PREFIX);
+    wait_cycles(80);
+    seen = 0;
+    foreach (ack_log[i])
+      if (ack_log[i].cycle >= start && ack_log[i].ack[63:62] == CODE_CONFIG)
+        seen = 1;
+    if (seen)
+      fail($sformatf("barrier: packet %0d cycles after a record of slice %0d acknowledged before the record's line completed",
+                     offset, slice));
+    release_hold(page);
+    wait_idle(1000, "barrier release");
+
+    // the packet on rec0 is earlier than the record beside it on rec1
+    configure(0, 5, 1, SPARE_PREFIX);
+    send_line(1, after, 16'(offset), 0);
+    configure(0, 5, 0, SPARE_PREFIX);
+    send_line(1, after, 16'(offset), 1);
+    wait_idle(1000, "packet and record in one cycle");
   endtask
 
   task automatic test_reset(bit reference);
@@ -1591,7 +2368,7 @@ module wae_tb;
     ack_window_permille = 3;
     ack_window_max      = 100;
     boot();
-    configure(0, 0, 1, POOL_PREFIX);
+    configure_pools(0);
     configure(0, 1, 1, TOGGLE_PREFIX);
     pool_setup(0);
     allow_config = 0;
@@ -1648,11 +2425,63 @@ module wae_tb;
       host[c].latency_max = 40;
     end
     boot();
-    configure(0, 0, 1, POOL_PREFIX);
+    configure_pools(0);
     configure(1, 1, 1, TOGGLE_PREFIX);
     pool_setup(0);
     random_traffic(400, 10);
     wait_idle(3000, "test mode traffic");
+
+    leave_test_mode();
+    configure_pools(0);
+    configure(1, 1, 1, TOGGLE_PREFIX);
+    toggle_enabled = 1;
+    for (int i = 0; i < pool_size; i++)
+      pool_open[i] = 0;
+    random_traffic(300, 10);
+    wait_idle(3000, "traffic after test mode");
+  endtask
+
+  // Test mode clocks the PLL control registers from scan_clk, so they hold
+  // pll_en when test mode ends and the PLL starts to lock at once. After a
+  // reference reset the enable has to pass the reset synchronizer first, so
+  // the core leaves reset at least two reference cycles later.
+  task automatic leave_test_mode();
+    real from_exit;
+    real from_reset;
+
+    pll_en = 1'b1;
+    repeat (4) @(negedge scan_clk);
+    #1;
+    test_mode = 1'b0;
+    #0.1;
+    if (tp_rst_n !== 1'b0)
+      fail("core reset not asserted when test mode ended with the PLL unlocked");
+    wait_release("test mode exit", from_exit);
+    check_clock("test mode exit");
+
+    wait_cycles(20);
+    @(negedge ref_clk);
+    #1;
+    ref_rst_n = 1'b0;
+    repeat (4) @(negedge ref_clk);
+    #1;
+    ref_rst_n = 1'b1;
+    wait_release("reference reset", from_reset);
+    $display("core reset released %0.1f ns after test mode ended and %0.1f ns after a reference reset",
+             from_exit, from_reset);
+    if (from_exit > from_reset - 2.0 * period_ns)
+      fail($sformatf("core reset released %0.1f ns after test mode ended, expected two reference cycles less than the %0.1f ns after a reference reset",
+                     from_exit, from_reset));
+  endtask
+
+  task automatic wait_release(string what, output real elapsed);
+    realtime start;
+    start = $realtime;
+    while (tp_rst_n !== 1'b1 && $realtime - start < 2000.0)
+      #0.5;
+    elapsed = $realtime - start;
+    if (tp_rst_n !== 1'b1)
+      fail($sformatf("%s: core reset still asserted after 2,000 ns", what));
   endtask
 
   // final checks of every run
@@ -1703,6 +2532,10 @@ module wae_tb;
     case (test_name)
       "workload":         watchdog_ns = 20000.0;
       "random":           watchdog_ns = 30000.0;
+      "order":            watchdog_ns = 60000.0;
+      "ack_backpressure": watchdog_ns = 60000.0;
+      "versions":         watchdog_ns = 40000.0;
+      "full_set":         watchdog_ns = 40000.0;
       "test_mode":        watchdog_ns = 150000.0;
       default:            watchdog_ns = 25000.0;
     endcase
