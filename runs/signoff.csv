@@ -1,0 +1,19 @@
+name,figure,value
+wae_slice,bench_cycles,4761
+wae_slice,bench_lines_per_kcycle,1999
+wae_slice,bench_read_check_cycles,6
+wae_slice,bench_window_end_ns,4877
+wae_slice,bench_window_start_ns,877
+wae_slice,cell_area_um2,3923.57
+wae_slice,core_area_um2,12685.9
+wae_slice,die_area_um2,13741.5
+wae_slice,excepted_endpoints,8
+wae_slice,exceptions,6
+wae_slice,hold_slack_ns,0.010975
+wae_slice,max_delays_ns,0.35
+wae_slice,period_ns,1
+wae_slice,power_mw,38.8967
+wae_slice,setup_slack_ns,0.020844
+wae_slice,synth_cells,16653
+wae_slice,timed_endpoints,26034
+wae_slice,wire_length_um,200364
