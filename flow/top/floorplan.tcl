@@ -84,7 +84,12 @@ set keepout_y1 [expr {$pll_y + $pll_height + $pll_keepout}]
 odb::dbBlockage_create $block [dbu $keepout_x0] [dbu $keepout_y0] [dbu $keepout_x1] [dbu $keepout_y1]
 
 # Routing below M8 is closed over the ring but for one slot on the track of
-# each pll pin, so only the pll's own nets can reach it.
+# each pll pin, so only the pll's own nets can reach it. The slots keep three
+# tracks to the closed metal, which counts as wide, and the two layers above
+# the pins open over the ring's last micron, so that the pins' wires can turn
+# up before the cells beside the ring.
+set slot_margin 0.144
+set via_window 1.0
 set slots {}
 foreach iterm [$pll getITerms] {
   set mterm [$iterm getMTerm]
@@ -94,8 +99,8 @@ foreach iterm [$pll getITerms] {
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       set layer [[$box getTechLayer] getName]
-      set y0 [expr {$pll_y + [microns [$box yMin]] - 0.048}]
-      set y1 [expr {$pll_y + [microns [$box yMax]] + 0.048}]
+      set y0 [expr {$pll_y + [microns [$box yMin]] - $slot_margin}]
+      set y1 [expr {$pll_y + [microns [$box yMax]] + $slot_margin}]
       set x0 [expr {$pll_x + [microns [$box xMin]]}]
       lappend slots [list $layer $x0 $y0 $y1]
     }
@@ -107,6 +112,13 @@ proc signal_obstruction {block layer x0 y0 x1 y1} {
   $obstruction setExceptPGNetsObstruction
 }
 
+foreach slot $slots {
+  set layer [[$block getTech] findLayer [lindex $slot 0]]
+  foreach step {1 2} {
+    set layer [[$layer getUpperLayer] getUpperLayer]
+    lappend slots [list [$layer getName] [expr {$keepout_x1 - $via_window}] {*}[lrange $slot 2 3]]
+  }
+}
 foreach layer $keepout_layers {
   set layer_slots [lsort -real -index 2 [lsearch -all -inline -index 0 $slots $layer]]
   if {[llength $layer_slots] == 0} {

@@ -60,11 +60,12 @@ set branch_layer M7
 set leaf_skew 30
 set max_delay_buffers 12
 
-# M6 and M7 take no even multiple of their least width (M6.W.3 and M7.W.3 of
-# the kit's deck), so the trunk and the branches are drawn at the next width
-# in the technology's width table.
-set trunk_wire_width 0.160
-set trunk_wire_spacing 0.072
+# M6 and M7 allow only on-grid rectangles of widths from their width table
+# (RECTONLY, RIGHTWAYONGRIDONLY), and a wide trunk left 180 router markers
+# there. The trunk and the branches keep the least width and a free track on
+# each side instead.
+set trunk_wire_width 0.032
+set trunk_wire_spacing 0.096
 
 # timing repair
 # The trees of the top run 400 ps deep to meet the slices' sinks, and the 5 %
