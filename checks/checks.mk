@@ -105,11 +105,22 @@ layout-measure-wae_top: layout-measure-wae_slice
 	@$(call layout_measure_run,wae_top,$(MEASURE_TOP_DEF),$(CHECK_BUILD)/layout/wae_top.rpt,\
 	  MEASURE_LEFS="$(MEASURE_TOP_LEFS)" MEASURE_PARTS="wae_slice $(MEASURE_SLICE_COUNTS)")
 
+
+# routed layouts of both levels
+FINAL_SLICE ?= build/slice/final/wae_slice
+FINAL_TOP ?= build/top/final/wae_top
+
+# $(1) files, $(2) check; stops the recipe with the files that are missing
+define need_inputs
+missing=; for file in $(1); do test -r $$file || missing="$$missing $$file"; done; \
+test -z "$$missing" || { echo "$(2): FAIL, inputs missing:$$missing"; exit 1; }
+endef
+
 # insertion delay and skew, flat across both levels at the slow corner
-CLOCK_TOP_NETLIST ?= build/top/final/wae_top.v
-CLOCK_SLICE_NETLIST ?= build/slice/final/wae_slice.v
-CLOCK_TOP_SPEF ?= build/top/final/wae_top.spef
-CLOCK_SLICE_SPEF ?= build/slice/final/wae_slice.spef
+CLOCK_TOP_NETLIST ?= $(FINAL_TOP).v
+CLOCK_SLICE_NETLIST ?= $(FINAL_SLICE).v
+CLOCK_TOP_SPEF ?= $(FINAL_TOP).spef
+CLOCK_SLICE_SPEF ?= $(FINAL_SLICE).spef
 CLOCK_SDC ?= constraints/wae_top_func.sdc
 
 # $(1) top netlist, $(2) report; true when every budget is met
@@ -121,54 +132,146 @@ CLOCK_REPORT=$(2) CLOCK_TOP_NETLIST=$(1) CLOCK_SLICE_NETLIST=$(CLOCK_SLICE_NETLI
 status=$$?; cat $(2) 2>/dev/null || tail -5 $(basename $(2)).log; test $$status -eq 0 -a -s $(2)
 endef
 
+define layout_tools
+@test -n "$(LAYOUT_RUN)" || { echo "LAYOUT_RUN is not set: include the tool settings of tools/"; exit 1; }
+endef
+
 .PHONY: clock-tree
 clock-tree:
-	@test -n "$(LAYOUT_RUN)" || { echo "LAYOUT_RUN is not set: include the tool settings of tools/"; exit 1; }
+	$(layout_tools)
+	@$(call need_inputs,$(CLOCK_TOP_NETLIST) $(CLOCK_TOP_SPEF) $(CLOCK_SLICE_NETLIST) $(CLOCK_SLICE_SPEF),clock tree)
 	@$(call clock_tree_run,$(CLOCK_TOP_NETLIST),$(CHECK_BUILD)/clock/clock_tree.rpt)
 
-# each bad case must fail its check
-.PHONY: check-cases
-check-cases: $(CHECK_CELLS)
-	$(check_tools)
-	@mkdir -p $(CHECK_BUILD)/cases
-	@CASE_IN=$(SCAN_SLICE_NETLIST) CASE_OUT=$(CHECK_BUILD)/cases/scan_shift_chain_cut.v \
-	  tclsh tests/cases/scan_shift_chain_cut.tcl > $(CHECK_BUILD)/cases/scan_shift_chain_cut.make.log 2>&1 \
-	  || { echo "scan_shift_chain_cut: case not made"; exit 1; }
-	@if $(call scan_shift_run,wae_slice,$(CHECK_BUILD)/cases/scan_shift_chain_cut.v,$(CHECK_BUILD)/cases/scan_shift_chain_cut); \
-	  then echo "scan_shift_chain_cut: passed the check, expected a failure"; exit 1; \
-	  else echo "scan_shift_chain_cut: fails as expected"; fi
-	@CASE_IN=rtl/wae_ack_merge.sv CASE_OUT=$(CHECK_BUILD)/cases/wae_ack_merge.sv \
-	  tclsh tests/cases/xstate_take_unreset.tcl > $(CHECK_BUILD)/cases/xstate_take_unreset.make.log 2>&1 \
-	  || { echo "xstate_take_unreset: case not made"; exit 1; }
-	@if $(call xstate_run,$(subst rtl/wae_ack_merge.sv,$(CHECK_BUILD)/cases/wae_ack_merge.sv,$(XSTATE_RTL)),$(CHECK_BUILD)/cases/xstate_take_unreset); \
-	  then echo "xstate_take_unreset: passed the check, expected a failure"; exit 1; \
-	  else echo "xstate_take_unreset: fails as expected"; fi
-	@for case in layout_slvt_swapped:wae_slice layout_utilization_low:wae_slice layout_pll_intruders:wae_top; do \
-	  name=$${case%%:*}; level=$${case##*:}; \
-	  if [ $$level = wae_top ]; then \
-	    in=$(MEASURE_TOP_DEF); export MEASURE_LEFS="$(MEASURE_TOP_LEFS)"; \
-	  else \
-	    in=$(MEASURE_SLICE_DEF); unset MEASURE_LEFS; \
-	  fi; \
-	  CASE_IN=$$in CASE_OUT=$(CHECK_BUILD)/cases/$$name.def CASE_LEFS="$(MEASURE_TOP_LEFS)" \
-	    $(OPENROAD) -no_splash -exit tests/cases/$$name.tcl > $(CHECK_BUILD)/cases/$$name.make.log 2>&1 \
-	    && test -s $(CHECK_BUILD)/cases/$$name.def || { echo "$$name: case not made"; exit 1; }; \
-	  if $(call layout_measure_run,$$level,$(CHECK_BUILD)/cases/$$name.def,$(CHECK_BUILD)/cases/$$name.rpt); \
-	  then echo "$$name: passed the check, expected a failure"; exit 1; \
-	  else echo "$$name: fails as expected"; fi; \
-	done
+# setup and hold of the flat routed design, one session for each mode and corner
+FLAT_TOP_NETLIST ?= $(FINAL_TOP).v
+FLAT_TOP_SPEF ?= $(FINAL_TOP).spef
+FLAT_SLICE_NETLIST ?= $(FINAL_SLICE).v
+FLAT_SLICE_SPEF ?= $(FINAL_SLICE).spef
+FLAT_RUNS = func_ss func_ff shift_ss shift_ff
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
 
-# the clock tree case needs a routed top, so it stands apart
-.PHONY: clock-tree-case
-clock-tree-case:
-	@test -n "$(LAYOUT_RUN)" || { echo "LAYOUT_RUN is not set: include the tool settings of tools/"; exit 1; }
-	@mkdir -p $(CHECK_BUILD)/cases
-	@CASE_IN=$(CLOCK_TOP_NETLIST) CASE_OUT=$(CHECK_BUILD)/cases/clock_tree_slow_branch.v \
-	  tclsh tests/cases/clock_tree_slow_branch.tcl > $(CHECK_BUILD)/cases/clock_tree_slow_branch.make.log 2>&1 \
-	  || { echo "clock_tree_slow_branch: case not made"; exit 1; }
-	@if $(call clock_tree_run,$(CHECK_BUILD)/cases/clock_tree_slow_branch.v,$(CHECK_BUILD)/cases/clock_tree_slow_branch.rpt); \
-	  then echo "clock_tree_slow_branch: passed the check, expected a failure"; exit 1; \
-	  else echo "clock_tree_slow_branch: fails as expected"; fi
+# $(1) mode, $(2) corner, $(3) top netlist, $(4) report; true when setup and hold are met
+define flat_timing_run
+mkdir -p $(dir $(4)) && rm -f $(4); \
+FLAT_REPORT=$(4) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/wae_top_$(1).sdc \
+  FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+  timeout $(CHECK_TIMEOUT) $(LAYOUT_RUN) checks/flat_timing.tcl > $(basename $(4)).log 2>&1; \
+status=$$?; grep -E '^(PASS|FAIL|INFO) ' $(4) 2>/dev/null | grep -v -- '-path ' || tail -5 $(basename $(4)).log; \
+test $$status -eq 0 -a -s $(4)
+endef
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS))
+flat-timing:
+	@$(call need_inputs,$(FLAT_INPUTS),flat timing)
+	@failed=; for run in $(FLAT_RUNS); do \
+	  $(MAKE) --no-print-directory flat-timing-$$run || failed="$$failed $$run"; \
+	done; \
+	for run in $(FLAT_RUNS); do \
+	  grep -h -E '^(PASS|FAIL) ' $(CHECK_BUILD)/flat/$$run.rpt 2>/dev/null \
+	    || echo "FAIL $$run no report, the session stopped: see $(CHECK_BUILD)/flat/$$run.log"; \
+	done > $(CHECK_BUILD)/flat/flat_timing.rpt; \
+	test -z "$$failed" || { echo "flat timing: FAIL in$$failed, see $(CHECK_BUILD)/flat"; exit 1; }; \
+	echo "flat timing: PASS, $(CHECK_BUILD)/flat/flat_timing.rpt"
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	$(layout_tools)
+	@$(call need_inputs,$(FLAT_INPUTS),flat timing $*)
+	@$(call flat_timing_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_TOP_NETLIST),$(CHECK_BUILD)/flat/$*.rpt)
+
+# scan shift on the routed netlists
+SCAN_ROUTED_wae_slice = $(FINAL_SLICE).v
+SCAN_ROUTED_wae_top = $(FINAL_TOP).v $(FINAL_SLICE).v
+
+.PHONY: scan-shift-routed scan-shift-routed-wae_slice scan-shift-routed-wae_top
+scan-shift-routed: scan-shift-routed-wae_slice scan-shift-routed-wae_top
+scan-shift-routed-wae_slice scan-shift-routed-wae_top: scan-shift-routed-%: $(CHECK_CELLS)
+	$(check_tools)
+	@$(call need_inputs,$(SCAN_ROUTED_$*),routed scan shift $*)
+	@start=$$(date +%s); \
+	if $(call scan_shift_run,$*,$(SCAN_ROUTED_$*),$(CHECK_BUILD)/scan_routed/$*); then \
+	  echo "routed scan shift $*: PASS in $$(( $$(date +%s) - start )) s, $(CHECK_BUILD)/scan_routed/$*/scan_shift.rpt"; \
+	else \
+	  echo "routed scan shift $*: FAIL, see $(CHECK_BUILD)/scan_routed/$*"; exit 1; \
+	fi
+
+# SLVT share, utilization and the PLL keep-out, cells and wires, on the routed DEFs
+FINAL_MEASURE_SLICE_COUNTS = $(CHECK_BUILD)/layout_final/wae_slice.counts
+
+.PHONY: layout-measure-final layout-measure-final-wae_slice layout-measure-final-wae_top
+layout-measure-final: layout-measure-final-wae_slice layout-measure-final-wae_top
+layout-measure-final-wae_slice:
+	@$(call need_inputs,$(FINAL_SLICE).def,routed layout measures wae_slice)
+	@$(call layout_measure_run,wae_slice,$(FINAL_SLICE).def,$(CHECK_BUILD)/layout_final/wae_slice.rpt,MEASURE_STAGE=routed)
+layout-measure-final-wae_top: layout-measure-final-wae_slice
+	@$(call need_inputs,$(FINAL_TOP).def $(MEASURE_TOP_LEFS),routed layout measures wae_top)
+	@$(call layout_measure_run,wae_top,$(FINAL_TOP).def,$(CHECK_BUILD)/layout_final/wae_top.rpt,\
+	  MEASURE_STAGE=routed MEASURE_LEFS="$(MEASURE_TOP_LEFS)" MEASURE_PARTS="wae_slice $(FINAL_MEASURE_SLICE_COUNTS)")
+
+# each bad case must fail its check
+CASES = $(CHECK_BUILD)/cases
+
+# $(1) case, $(2) a pattern of the planted fault that the report $(3) must
+# show, so that a layout that fails already proves nothing, $(4) the command
+# that makes the case, $(5) the check, true when it passes
+define expect_failure
+mkdir -p $(CASES); \
+$(4) > $(CASES)/$(1).make.log 2>&1 || { echo "$(1): case not made, see $(CASES)/$(1).make.log"; exit 1; }; \
+if $(5); then echo "$(1): passed the check, expected a failure"; exit 1; fi; \
+$(if $(2),grep -q -e '$(2)' $(3) || { echo "$(1): the report does not show the planted fault"; exit 1; };) \
+echo "$(1): fails as expected"
+endef
+
+.PHONY: check-cases check-cases-place check-cases-final
+check-cases: check-cases-place check-cases-final
+
+# cases made from the stitched and placed layouts and from the RTL
+check-cases-place: $(CHECK_CELLS)
+	$(check_tools)
+	@$(call expect_failure,scan_shift_chain_cut,SCAN FAIL chain,$(CASES)/scan_shift_chain_cut/scan_shift.rpt,\
+	  CASE_IN=$(SCAN_SLICE_NETLIST) CASE_OUT=$(CASES)/scan_shift_chain_cut.v tclsh tests/cases/scan_shift_chain_cut.tcl,\
+	  $(call scan_shift_run,wae_slice,$(CASES)/scan_shift_chain_cut.v,$(CASES)/scan_shift_chain_cut))
+	@$(call expect_failure,xstate_take_unreset,,,\
+	  CASE_IN=rtl/wae_ack_merge.sv CASE_OUT=$(CASES)/wae_ack_merge.sv tclsh tests/cases/xstate_take_unreset.tcl,\
+	  $(call xstate_run,$(subst rtl/wae_ack_merge.sv,$(CASES)/wae_ack_merge.sv,$(XSTATE_RTL)),$(CASES)/xstate_take_unreset))
+	@$(call expect_failure,layout_slvt_swapped,FAIL slvt_share,$(CASES)/layout_slvt_swapped.rpt,\
+	  CASE_IN=$(MEASURE_SLICE_DEF) CASE_OUT=$(CASES)/layout_slvt_swapped.def \
+	    $(OPENROAD) -no_splash -exit tests/cases/layout_slvt_swapped.tcl,\
+	  $(call layout_measure_run,wae_slice,$(CASES)/layout_slvt_swapped.def,$(CASES)/layout_slvt_swapped.rpt))
+	@$(call expect_failure,layout_utilization_low,FAIL utilization,$(CASES)/layout_utilization_low.rpt,\
+	  CASE_IN=$(MEASURE_SLICE_DEF) CASE_OUT=$(CASES)/layout_utilization_low.def \
+	    $(OPENROAD) -no_splash -exit tests/cases/layout_utilization_low.tcl,\
+	  $(call layout_measure_run,wae_slice,$(CASES)/layout_utilization_low.def,$(CASES)/layout_utilization_low.rpt))
+	@$(call expect_failure,layout_pll_intruders,FAIL pll_keepout_cells,$(CASES)/layout_pll_intruders.rpt,\
+	  CASE_IN=$(MEASURE_TOP_DEF) CASE_OUT=$(CASES)/layout_pll_intruders.def CASE_LEFS="$(MEASURE_TOP_LEFS)" \
+	    $(OPENROAD) -no_splash -exit tests/cases/layout_pll_intruders.tcl,\
+	  $(call layout_measure_run,wae_top,$(CASES)/layout_pll_intruders.def,$(CASES)/layout_pll_intruders.rpt,MEASURE_LEFS="$(MEASURE_TOP_LEFS)"))
+
+# cases made from the routed layouts
+check-cases-final: $(CHECK_CELLS)
+	$(check_tools)
+	$(layout_tools)
+	@$(call need_inputs,$(FINAL_SLICE).v,scan_shift_chain_cut_routed_slice)
+	@$(call expect_failure,scan_shift_chain_cut_routed_slice,SCAN FAIL chain,$(CASES)/scan_shift_chain_cut_routed_slice/scan_shift.rpt,\
+	  CASE_IN=$(FINAL_SLICE).v CASE_OUT=$(CASES)/scan_shift_chain_cut_routed_slice.v tclsh tests/cases/scan_shift_chain_cut.tcl,\
+	  $(call scan_shift_run,wae_slice,$(CASES)/scan_shift_chain_cut_routed_slice.v,$(CASES)/scan_shift_chain_cut_routed_slice))
+	@$(call need_inputs,$(FINAL_TOP).v $(FINAL_SLICE).v,scan_shift_chain_cut_routed_top)
+	@$(call expect_failure,scan_shift_chain_cut_routed_top,SCAN FAIL chain,$(CASES)/scan_shift_chain_cut_routed_top/scan_shift.rpt,\
+	  CASE_IN=$(FINAL_TOP).v CASE_OUT=$(CASES)/scan_shift_chain_cut_routed_top.v tclsh tests/cases/scan_shift_chain_cut.tcl,\
+	  $(call scan_shift_run,wae_top,$(CASES)/scan_shift_chain_cut_routed_top.v $(FINAL_SLICE).v,$(CASES)/scan_shift_chain_cut_routed_top))
+	@$(call need_inputs,$(FLAT_INPUTS),flat_timing_slow_path)
+	@$(call expect_failure,flat_timing_slow_path,slow_path_buffer_60,$(CASES)/flat_timing_slow_path.rpt,\
+	  CASE_IN=$(FINAL_TOP).v CASE_OUT=$(CASES)/flat_timing_slow_path.v tclsh tests/cases/flat_timing_slow_path.tcl,\
+	  $(call flat_timing_run,func,ss,$(CASES)/flat_timing_slow_path.v,$(CASES)/flat_timing_slow_path.rpt))
+	@$(call need_inputs,$(CLOCK_TOP_NETLIST) $(CLOCK_TOP_SPEF) $(CLOCK_SLICE_NETLIST) $(CLOCK_SLICE_SPEF),clock_tree_slow_branch)
+	@$(call expect_failure,clock_tree_slow_branch,FAIL pin_u_slice_3,$(CASES)/clock_tree_slow_branch.rpt,\
+	  CASE_IN=$(CLOCK_TOP_NETLIST) CASE_OUT=$(CASES)/clock_tree_slow_branch.v tclsh tests/cases/clock_tree_slow_branch.tcl,\
+	  $(call clock_tree_run,$(CASES)/clock_tree_slow_branch.v,$(CASES)/clock_tree_slow_branch.rpt))
+	@$(call need_inputs,$(FINAL_TOP).def $(MEASURE_TOP_LEFS),layout_pll_wire_crossing)
+	@$(call expect_failure,layout_pll_wire_crossing,keepout_crossing on M5,$(CASES)/layout_pll_wire_crossing.rpt,\
+	  CASE_IN=$(FINAL_TOP).def CASE_OUT=$(CASES)/layout_pll_wire_crossing.def CASE_LEFS="$(MEASURE_TOP_LEFS)" \
+	    $(OPENROAD) -no_splash -exit tests/cases/layout_pll_wire_crossing.tcl,\
+	  $(call layout_measure_run,wae_top,$(CASES)/layout_pll_wire_crossing.def,$(CASES)/layout_pll_wire_crossing.rpt,\
+	    MEASURE_STAGE=routed MEASURE_LEFS="$(MEASURE_TOP_LEFS)"))
 
 .PHONY: checks
-checks: scan-shift xstate layout-measure clock-tree
+checks: scan-shift xstate layout-measure clock-tree flat-timing scan-shift-routed layout-measure-final

@@ -13,6 +13,7 @@ set pll_lib views/wae_pll_ss.lib
 set sink_limit 595.0
 set port_limit 150.0
 set skew_limit 100.0
+set pin_limit 300.0
 set slice_limit 250.0
 set forwarded_ports {tp_clk hb_clk}
 set max_leaf_sinks 200
@@ -57,16 +58,9 @@ set_propagated_clock [all_clocks]
 
 # one SPEF for the top and one for each placed copy of the slice
 read_spef $top_spef
-set handle [open $top_netlist]
-set text [read $handle]
-close $handle
-set slices [lsort -unique [lmap {match name} [regexp -all -inline {\mwae_slice\s+\\?(\S+)\s*\(} $text] { set name }]]
-set slice_clock_nets {}
+set slices [lsort [lmap cell [get_cells -filter "ref_name =~ wae_slice*" *] { get_full_name $cell }]]
 foreach slice $slices {
   read_spef -path $slice $slice_spef
-  if {[regexp "wae_slice\\s+\\\\?$slice\\s*\\(\[^;\]*\\.clk\\s*\\(\\s*(\[^\\s)\]+)" $text -> net]} {
-    dict set slice_clock_nets $slice $net
-  }
 }
 if {[llength $slices] == 0} {
   verdict slices 0 "no wae_slice in $top_netlist"
@@ -141,26 +135,28 @@ foreach port $forwarded_ports {
   }
 }
 
-# Each slice is measured from the top cell that drives its clock pin, so
-# its figure also holds the last wire of the top.
+# A hierarchical pin has no arrival of its own, so a slice's clock pin is
+# read at the first cells inside that its port net reaches. The short wire
+# from the pin to those cells is then counted in the top's share.
 foreach slice $slices {
   set inside [dict filter $arrivals key "$slice/*"]
-  if {[dict size $inside] == 0 || ![dict exists $slice_clock_nets $slice]} {
-    verdict latency_$slice 0 "no sinks or no clock net found"
-    continue
-  }
-  set net [get_nets [dict get $slice_clock_nets $slice]]
-  set entry 0.0
-  foreach pin [get_pins -of_objects $net] {
-    if {[get_property $pin direction] eq "output" && [late_arrival $pin] ne ""} {
-      set entry [late_arrival $pin]
+  set entry ""
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $slice/clk]] {
+    set arrival [late_arrival $pin]
+    if {[get_property $pin direction] eq "input" && $arrival ne "" && ($entry eq "" || $arrival < $entry)} {
+      set entry $arrival
     }
   }
+  if {[dict size $inside] == 0 || $entry eq ""} {
+    verdict pin_$slice 0 "no sinks or no clock arrival inside $slice"
+    continue
+  }
+  verdict pin_$slice [expr {$entry <= $pin_limit}] [format "%.1f ps at the clock pin, limit %.0f ps" $entry $pin_limit]
   set slice_latest [tcl::mathfunc::max {*}[dict values $inside]]
   set slice_earliest [tcl::mathfunc::min {*}[dict values $inside]]
   verdict latency_$slice [expr {$slice_latest - $entry <= $slice_limit}] \
-    [format "%.1f ps from the clock pin (%.1f ps) to its latest sink, spread %.1f ps over %d sinks, limit %.0f ps" \
-      [expr {$slice_latest - $entry}] $entry [expr {$slice_latest - $slice_earliest}] [dict size $inside] $slice_limit]
+    [format "%.1f ps from the clock pin to the latest sink, spread %.1f ps over %d sinks, limit %.0f ps" \
+      [expr {$slice_latest - $entry}] [expr {$slice_latest - $slice_earliest}] [dict size $inside] $slice_limit]
 }
 
 finish

@@ -120,7 +120,10 @@ set core_area [expr {[um [expr {[$core xMax] - [$core xMin]}]] * [um [expr {[$co
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set detail [format "%.1f %% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
   $utilization $cell_area $macro_area $core_area]
-if {$level eq "wae_slice"} {
+set routed_layout [expr {[info exists ::env(MEASURE_STAGE)] && $::env(MEASURE_STAGE) eq "routed"}]
+if {$level eq "wae_slice" && $routed_layout} {
+  note utilization "$detail, held to $slice_utilization % on the placed layout, before the tree and repair"
+} elseif {$level eq "wae_slice"} {
   verdict utilization [expr {abs($utilization - $slice_utilization) <= $utilization_tolerance}] \
     "$detail, required $slice_utilization +/- $utilization_tolerance"
 } else {
@@ -197,6 +200,25 @@ if {$level eq "wae_top"} {
           if {[[$pin getTechLayer] getName] in $low_layers &&
               [in_ring [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]} {
             lappend wires "pin [$bterm getName]"
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach piece [$swire getWires] {
+        if {[$piece isVia]} {
+          set via [$piece getTechVia]
+          if {$via eq "NULL"} {
+            set via [$piece getBlockVia]
+          }
+          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set layers [list [$piece getTechLayer]]
+        }
+        foreach layer $layers {
+          if {$layer ne "NULL" && [$layer getName] in $low_layers &&
+              [in_ring [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]]} {
+            lappend wires "[$net getName] special on [$layer getName]"
           }
         }
       }
