@@ -47,10 +47,11 @@ $(TOP_BUILD)/slice_views.sum: $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) top-force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
-# they change, so a stage reruns on a change of content, not of date.
+# they change, so a stage reruns on a change of content, not of date. Paths
+# inside the build folder are kept relative to it, so that it can be moved.
 define top_sum
 	@mkdir -p $(@D)
-	@md5sum $(filter-out top-force,$^) > $@.new
+	@md5sum $(filter-out top-force,$^) | sed 's| $(TOP_BUILD)/| TOP_BUILD/|' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -92,7 +93,7 @@ $(TOP_BUILD)/sums/gds.sum: $(TOP_FINAL).def flow/top/merge_gds.py $(TOP_SLICE_GD
 	$(top_sum)
 $(TOP_FINAL).gds: $(TOP_BUILD)/sums/gds.sum
 	@/usr/bin/time -f "gds %e s %M kB" -o $(TOP_BUILD)/logs/gds.time \
-	  $(KLAYOUT) -zz -rd design=wae_top -rd def_file=$< -rd gds_file=$@.new \
+	  $(KLAYOUT) -zz -rd design=wae_top -rd def_file=$(TOP_FINAL).def -rd gds_file=$@.new \
 	  -rd technology=$(TOP_PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(TOP_LEFS)" \
 	  -rd cell_gds_files="$(TOP_CELL_GDS)" -rd block_gds_files="$(TOP_SLICE_GDS)" \
 	  -rd black_boxes="wae_pll" -rd empty_cells="fakeram7_.*|fakeregfile_.*" \

@@ -73,13 +73,14 @@ set core_net [odb::dbNet_create $block clock_core]
 $mux_output connect $core_net
 
 # Each buffer of the tree is placed by hand, legalized once and then held, so
-# that neither the tree builder nor repair moves or resizes it.
+# that neither the tree builder nor repair moves or resizes it. Its output net
+# takes another name, since a netlist cannot give a cell and a wire one name.
 set hand_buffers {}
 proc clock_buffer {name master x y input {output ""}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   if {$output eq ""} {
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
   }
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -243,8 +244,8 @@ $core_net setDoNotTouch 1
 
 # trunk wires
 create_ndr -name clock_trunk \
-  -width [list $trunk_layer $trunk_wire_width $branch_layer $trunk_wire_width] \
-  -spacing [list $trunk_layer $trunk_wire_spacing $branch_layer $trunk_wire_spacing]
+  -width [list $trunk_layer $trunk_wire_width $branch_layer $branch_wire_width] \
+  -spacing [list $trunk_layer $trunk_wire_spacing $branch_layer $branch_wire_spacing]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -333,7 +334,7 @@ proc delay_before {inst} {
   set net [$input getNet]
   set name clock_delay_[incr ::delay_count]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
   $inst setDoNotTouch 0
   $net setDoNotTouch 0

@@ -21,6 +21,7 @@ options = tech.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.produce_placement_blockages = False
 
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
@@ -64,6 +65,44 @@ for name, (file, block) in blocks.items():
     os.remove(stripped)
     if layout.cell(name).is_empty():
         sys.exit(f"{file} left {name} empty")
+
+# The reader takes a block's abstract, which names a FOREIGN cell, for a cell
+# of no size, so a mirrored block is drawn on the wrong side of its place.
+# Each block instance is put back where the DEF has its lower-left corner.
+sizes = {}
+for file in lef_files:
+    text = open(file).read()
+    for name in blocks:
+        match = re.search(r"MACRO\s+%s\s.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)" % re.escape(name), text, re.S)
+        if match:
+            sizes[name] = pya.Box(0, 0, round(float(match.group(1)) / layout.dbu), round(float(match.group(2)) / layout.dbu))
+places = set()
+pattern = re.compile(r"-\s+\S+\s+(%s)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)" % "|".join(map(re.escape, blocks)))
+with open(def_file) as handle:
+    for line in handle:
+        match = pattern.search(line)
+        if match:
+            places.add((match.group(1), int(match.group(2)), int(match.group(3))))
+units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", open(def_file).read(4096)).group(1))
+scale = 1.0 / units / layout.dbu
+moved = 0
+for inst in list(top.each_inst()):
+    name = inst.cell.name
+    if name not in blocks:
+        continue
+    if name not in sizes:
+        sys.exit(f"no SIZE for {name} in the LEF files")
+    turn = pya.Trans(inst.trans.rot, inst.trans.is_mirror(), 0, 0)
+    corner = sizes[name].transformed(turn).p1
+    place = inst.trans.disp
+    wanted = (name, round(place.x / scale), round(place.y / scale))
+    if (name, round((place.x + corner.x) / scale), round((place.y + corner.y) / scale)) in places:
+        continue
+    if wanted not in places:
+        sys.exit(f"{name} at {place} matches no place of the DEF")
+    inst.trans = pya.Trans(inst.trans.rot, inst.trans.is_mirror(), place - corner)
+    moved += 1
+print(f"{moved} block instances put back at their DEF places")
 
 # library cells that the design does not place
 for cell in list(layout.top_cells()):

@@ -18,7 +18,10 @@ proc extract_for_timing {spef} {
   read_spef $spef
 }
 
-set route_repair_rounds 2
+# A round of repair on the extracted routes took 1,830 setup and 9,893 hold
+# buffers and left the router 9,303 markers, so the routed layout is only
+# measured here until the clock tree's skew is brought nearer the estimates.
+set route_repair_rounds 0
 set route_setup_margin 10
 set rounds {}
 set markers {}

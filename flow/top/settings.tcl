@@ -60,12 +60,14 @@ set branch_layer M7
 set leaf_skew 30
 set max_delay_buffers 12
 
-# M6 and M7 allow only on-grid rectangles of widths from their width table
+# M6 allows only on-grid rectangles of widths from its width table
 # (RECTONLY, RIGHTWAYONGRIDONLY), and a wide trunk left 180 router markers
-# there. The trunk and the branches keep the least width and a free track on
-# each side instead.
+# there, so the trunk keeps the least width with a free track on each side.
+# The branches on M7 routed clean at the next width of that layer's table.
 set trunk_wire_width 0.032
 set trunk_wire_spacing 0.096
+set branch_wire_width 0.160
+set branch_wire_spacing 0.072
 
 # timing repair
 # The trees of the top run 400 ps deep to meet the slices' sinks, and the 5 %
