@@ -17,11 +17,11 @@ LEVELS = wae_slice wae_top
 .PHONY: all
 all: synth slice-place top-place
 
-# sources and bench on both levels
+# sources, bench, coverage (from the RTL freeze on) and mutants on both levels
 .PHONY: bench
 bench: $(addprefix bench-,$(LEVELS))
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(CHECK_ROOT)/$*.bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CHECK_ROOT)/$*.bench
 
 # coverage of both benches over all their runs
 .PHONY: coverage

@@ -344,5 +344,8 @@ die holds about 194,000 placed cells against the requirements' 209,000.
 
 The slice outline follows from the synthesized area: 2,911 um2 of cells, 430
 um2 more for the scan flip-flops, and 3,288 um2 of memories at 53% give a core
-of 161.460 x 78.570 um and a die of 165.780 x 82.890 um. The top keeps the
-plan's 175 x 87 um slice places until the RTL freeze fixes the outline.
+of 161.460 x 78.570 um and a die of 165.780 x 82.890 um (13,742 um2). The RTL
+is frozen with these outlines, and the top's die of 443.502 x 390.960 um
+(173,392 um2) follows from the slice outline, the strips and the channels
+given under Floorplan. Both stand as goals on ``die_area_um2`` in the sign-off
+configurations, ready to join the limits.

@@ -7,6 +7,9 @@ set_thread_count 8
 set_routing_layers -signal $signal_layer_bottom-$top_signal_layer -clock $clock_layer_bottom-$top_signal_layer
 trunk_layers
 
+# The cells at the corners of the pll ring leave a few markers that only
+# further calls clear.
+set route_calls 6
 set markers [route_in_detail $report_dir/route_drc.rpt]
 
 set report [open $report_dir/detail_route.rpt w]
