@@ -114,3 +114,16 @@ reason = "ref_rst_n is asynchronous, and clears the reference reset synchronizer
 [[goal]]
 figure = "die_area_um2"
 max = 173392.0
+
+# interface fields that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["hb0_wr_addr[0]", "hb0_wr_addr[1]", "hb0_wr_addr[2]", "hb0_wr_addr[3]", "hb0_wr_addr[4]", "hb0_wr_addr[5]",
+         "hb1_wr_addr[0]", "hb1_wr_addr[1]", "hb1_wr_addr[2]", "hb1_wr_addr[3]", "hb1_wr_addr[4]", "hb1_wr_addr[5]"]
+reason = "host writes are whole 64-byte lines, so the byte address is {page, line, 6'b0} and its six low bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["rck_req_data[56]", "rck_req_data[57]", "rck_req_data[58]", "rck_req_data[59]",
+         "rck_req_data[60]", "rck_req_data[61]", "rck_req_data[62]", "rck_req_data[63]"]
+reason = "bits 63 to 56 of a read-check request are zero by the interface specification, and the engine reads only the page and the tag"

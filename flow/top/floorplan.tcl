@@ -176,9 +176,12 @@ proc box_list {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# The cut reaches one row past the ring, so that no rail runs along the routing
-# blockage of the ring and loses its taps to the spacing rule.
-set keepout_dbu [lmap v [list $keepout_x0 [expr {$keepout_y0 - $row_height}] $keepout_x1 [expr {$keepout_y1 + $row_height}]] {dbu $v}]
+# The cut reaches a micron past the ring, so that no rail runs along the
+# routing blockage of the ring and loses its taps to the spacing rule, and no
+# cell abuts its closed metal, which left router markers at its corners.
+set cell_margin 1.0
+set keepout_dbu [lmap v [list $keepout_x0 [expr {$keepout_y0 - $cell_margin}] [expr {$keepout_x1 + $cell_margin}] \
+  [expr {$keepout_y1 + $cell_margin}]] {dbu $v}]
 foreach row [$block getRows] {
   set box [box_list [$row getBBox]]
   if {![overlap $box $keepout_dbu]} {
