@@ -168,30 +168,35 @@ utilization     59.0 %               57.5 %
 power           not run              38.9 mW
 =============== ==================== =====================
 
-The final run ends with ``SIGNOFF FAIL`` and 25 checks passed. Placement,
+The run after those fixes ended with ``SIGNOFF FAIL`` and 25 checks passed. Placement,
 grid, routing, DRC (no marker in the judged rules, 14,860 in the rules that
 stock blocks break too), LVS, macros, electrical, parasitics, slack, clocks,
 IR drop, power and the two goals on the clock pass. What fails is outside the
 layout, and is listed below.
 
-Open items
-----------
+Whole run at the RTL freeze
+---------------------------
 
-============ ==========================================================
-Check        Cause
-============ ==========================================================
-structure    ``test_mode`` is an input that the slice RTL never reads, and
-             the configuration lists no ``[[allow]]`` entry for it
-slack        the pending row ``wae_slice:slack`` now covers nothing and must
-             be removed (setup +20.8 ps, hold +11.0 ps)
-record       ``runs/signoff.csv`` holds no row for the slice yet, so a run
-             with ``--record`` must be made and kept
-mutants      24 of 30 caught (80 %, bar 85 %), on the pending list
-============ ==========================================================
+With the ``[[allow]]`` entry for ``test_mode``, the run record in
+``runs/signoff.csv`` and the stronger bench, the whole run on the same layout
+(RTL frozen at b1603e9) ends ``SIGNOFF OPEN`` with 28 checks passed. Lines of
+its report::
 
-Not checked here: the views have not been read by the top, and the Liberty
-files hold the functional mode only. Flat timing across both levels was not
-run, so the 6 ps hold floor rests on the figure seen at other tops. The
+    PASS  slack        45 of 45 items passed, 173 s
+    PASS  drc          3 of 3 items passed, 1044 s
+    PASS  lvs          7 of 7 items passed, 67 s
+    PASS  coverage     3 of 3 items passed, 954 s
+    OPEN  mutants      1 of 2 items passed, 1194 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN wae_slice (not signed off): 28 passed; open: mutants
+
+Coverage is 99.7% of lines and 99.3% of branches. The one open item is the
+mutant score over all modules, 25 of 30 caught (83.3%, bar 85%), with the
+control draw at 20 of 20. Its survivors are listed in the record of the bench
+and mutants.
+
+Not checked here: the Liberty files hold the functional mode only, and the
 memory timing and power rest on typical-only views and are estimates. The
 router closes the crowded corner only on a second call, which has worked in
-every run so far but is not guaranteed.
+every run so far but is not guaranteed. The flat timing of both levels is in
+the record of the top's back end.
