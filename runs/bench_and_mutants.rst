@@ -119,3 +119,19 @@ the slice's order queue to its last entry, which needs the number of
 acknowledgements that a slice holds; that number is not specified.
 
 Not run: the gate-level benches and coverage.
+
+Weaknesses found by review
+--------------------------
+
+A review of the RTL against the eight cases of the protocol models found the
+RTL doing each of them, with two weaknesses that no bench run shows:
+
+- A stale resend stays filtered across a way replacement only because a woken
+  parked record is always looked up before the head of the queue. The
+  message model keeps the entry of a page with a parked record instead; the
+  RTL has no such rule, and a change of the retry order would lose the
+  filtering.
+- The specification says that a parked record is looked up again whenever a
+  place is freed. The RTL wakes only the record parked behind one of its own
+  page at that moment, and relies on the lookups after commits in the set for
+  the others. No run has found a record left parked by it.
