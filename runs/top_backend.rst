@@ -113,3 +113,54 @@ rectangle-only rules (run 5), and with buffers every 100 um the estimate got
 worse, not better (213 ps against 204 ps at every 200 um). The slices' clock
 pins and the skew follow from the same thin wires on the estimated M5 values,
 which the tree's balance assumes.
+
+Sign-off
+--------
+
+The whole run on the layout of commit 1fc0464 (``signoff run
+signoff/wae_top.toml -j 8``, 2,600 s to the timing checks) read the top's
+netlist, the merged GDS and the slices' views. Lines of its report::
+
+    FAIL  structure    4 of 6 items passed, 50 s
+    PASS  equiv        6 of 6 items passed, 130 s
+    PASS  crossings    4 of 4 items passed, 178 s
+    PASS  rtl          6 of 6 items passed, 190 s
+    PASS  bench        16 of 16 items passed, 197 s
+    PASS  coverage     3 of 3 items passed, 216 s
+    PASS  gatesim      24 of 24 items passed, 496 s
+    PASS  lvs          7 of 7 items passed, 706 s
+    PASS  mutants      2 of 2 items passed, 1341 s
+    PASS  grid         9 of 9 items passed, 1902 s
+    PASS  drc          3 of 3 items passed, 2240 s
+    PASS  macros       11 of 11 items passed, 2348 s
+    PASS  parasitics   3 of 3 items passed, 2598 s
+    FAIL  electrical   6 of 13 items passed, 2598 s
+    FAIL  slack        38 of 45 items passed, 2601 s
+            fail setup/func/SS: -0.27519 ns (at least 0), rec0_data[252] to
+                 u_ingress.g_stream[0].record_q[252]$_DFF_P_/D; 338 of 35405 endpoints miss
+            fail hold/func/FF: -0.064764 ns (at least 0), u_distributor.g_slice[6].u_link.
+                 link_q[156]$_DFF_P_/QN to u_read_check.credit_q[12]$_DFF_P_/SI; 459 endpoints miss
+    PASS  corners      11 of 11 items passed, 2601 s
+    PASS  power        3 of 3 items passed, 2779 s
+
+The checks clocks, sdc, constrained, exceptions, ir, routing, goals, levels and
+record had not reported when this record was written: an audit of the shift
+mode at SS ran on one thread for over 20 minutes. They are not reported here,
+and ``signoff/pending`` says so. The flow's own constraint, clock and drop
+figures of this layout are those above; the top's drop was not measured by
+the project.
+
+============ ==========================================================
+Check        Cause
+============ ==========================================================
+structure    the six low bits of each host write address are zero and
+             bits 63 to 56 of a read-check request are unread, both as
+             the interface specification fixes them; the configuration
+             lists them under ``[[allow]]`` since this run
+electrical   five pins over the 320 ps slew limit at SS on long
+             rebuffered nets, and 25 ports whose buffers the repairs took
+             out (completion tags and valids, credits)
+slack        setup at SS on the transport inputs and hold at FF on scan
+             paths, as read by the own flat timing above
+levels       the slice's whole run is OPEN on its mutant score
+============ ==========================================================
