@@ -146,8 +146,8 @@ netlist, the merged GDS and the slices' views. Lines of its report::
 The checks clocks, sdc, constrained, exceptions, ir, routing, goals, levels and
 record had not reported when this record was written: an audit of the shift
 mode at SS ran on one thread for over 20 minutes. They are not reported here,
-and ``signoff/pending`` says so. The flow's own constraint, clock and drop
-figures of this layout are those above; the top's drop was not measured by
+and ``signoff/pending`` says so. The own flat check gives this layout's clock
+figures above; the top's static drop was not measured by
 the project.
 
 ============ ==========================================================

@@ -41,7 +41,7 @@ and a forwarded `hb_clk` of 235 ps over their budgets. Every miss stands in
 | Slices' internal latency | 250 ps | 235.3 to 237.4 ps; pins 298.4 to 319.5 ps against 300 ps (6 miss) | top_backend, make clock-tree |
 | SLVT share, both levels | at most 35% of cells | 2.8% (top 5.7%, slice 1.0%) | top_backend, make layout-measure-final |
 | PLL keep-out | no foreign cell or wire below M8 | clean: no cell, no wire | top_backend, make layout-measure-final |
-| Top IR drop | 2% | not reported: the whole run had not reached it when the session ended | top sign-off run |
+| Top IR drop | 2% | not reported: the whole run had not reached it when this table was written | top sign-off run |
 | Slice die / top die | goals on `die_area_um2` | 165.780 x 82.890 um / 443.502 x 390.960 um | plan, Sizing |
 
 The run records are in `runs/`, and the sign-off command's figures of each
