@@ -142,13 +142,19 @@ netlist, the merged GDS and the slices' views. Lines of its report::
                  link_q[156]$_DFF_P_/QN to u_read_check.credit_q[12]$_DFF_P_/SI; 459 endpoints miss
     PASS  corners      11 of 11 items passed, 2601 s
     PASS  power        3 of 3 items passed, 2779 s
+    PASS  exceptions   3 of 3 items passed, 5346 s
+    PASS  constrained  19 of 19 items passed, 5346 s
+    FAIL  clocks       8 of 13 items passed, 5346 s
+            fail port_skew/func/SS/clk_core: 0.062933 ns (at most 0.05), u_ingress.ready_q[1]
+                 at 0.5125, mean 0.4496; 275 of 2824 port registers over
+            fail slew/func/TT: 99.082 ps (at most 60), u_clock_reset.u_ref_reset_sync.meta/CLK
+    PASS  sdc          21 of 21 items passed, 5348 s
 
-The checks clocks, sdc, constrained, exceptions, ir, routing, goals, levels and
-record had not reported when this record was written: an audit of the shift
-mode at SS ran on one thread for over 20 minutes. They are not reported here,
-and ``signoff/pending`` says so. The own flat check gives this layout's clock
-figures above; the top's static drop was not measured by
-the project.
+The checks ir, routing, goals, levels and record had not reported when this
+record was written, after an audit of the shift mode at SS had run on one
+thread for over 40 minutes. They are not reported here, and
+``signoff/pending`` says so. The top's static drop was not measured by the
+project.
 
 ============ ==========================================================
 Check        Cause
@@ -162,5 +168,8 @@ electrical   five pins over the 320 ps slew limit at SS on long
              out (completion tags and valids, credits)
 slack        setup at SS on the transport inputs and hold at FF on scan
              paths, as read by the own flat timing above
+clocks       the port registers stand up to 72 ps from the tree's mean,
+             because the groups behind the clock gates are balanced by
+             their means; the nine ``ref_clk`` registers have no tree
 levels       the slice's whole run is OPEN on its mutant score
 ============ ==========================================================

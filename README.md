@@ -14,10 +14,11 @@ is routed to GDS with its views, and its whole sign-off run ends SIGNOFF OPEN,
 with only the mutant score (83.3%, bar 85%) open. The top is routed to GDS
 with the slices merged, with no router marker. Its whole sign-off run passes
 equivalence, RTL match, crossings, bench, coverage, gate-level simulation,
-mutants, grid, DRC, LVS, macros, parasitics, corners and power, and fails
-slack (setup -275 ps at SS, hold -65 ps at FF) and electrical (slews and port
-buffers). Its clocks, constraint, IR-drop and routing checks had not finished
-when this record was written. The own flat checks add a clock skew of 134 ps
+mutants, grid, DRC, LVS, macros, parasitics, corners, power and the
+constraint checks, and fails slack (setup -275 ps at SS, hold -65 ps at FF),
+electrical (slews and port buffers) and clocks (port skew, the reference
+clock's slew). Its IR-drop and routing checks had not reported when this was
+written. The own flat checks add a clock skew of 134 ps
 and a forwarded `hb_clk` of 235 ps over their budgets. Every miss stands in
 `signoff/pending` with its figure and cause (run record Top back end).
 
