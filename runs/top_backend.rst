@@ -149,12 +149,20 @@ netlist, the merged GDS and the slices' views. Lines of its report::
                  at 0.5125, mean 0.4496; 275 of 2824 port registers over
             fail slew/func/TT: 99.082 ps (at most 60), u_clock_reset.u_ref_reset_sync.meta/CLK
     PASS  sdc          21 of 21 items passed, 5348 s
+    FAIL  ir           1 of 3 items passed, 5880 s
+            fail drop/VDD: 3.0584 % (at most 2), 19.3 mV at u_slice_2 (158.874, 148.719)
+            fail drop/VSS: 4.0265 % (at most 2), 25.4 mV at u_slice_7 (336.666, 54.303)
+    PASS  routing      6 of 6 items passed, 5954 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    FAIL  goals        2 of 4 items passed, 0 s
+            fail clock_latency_ns: 0.71561 (at most 0.595)
+            fail clock_skew_ns: 0.41549 (at most 0.1)
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL wae_top (not signed off): 22 passed; failed: structure, ir, slack,
+      clocks, electrical, goals, record; open: levels
 
-The checks ir, routing, goals, levels and record had not reported when this
-record was written, after an audit of the shift mode at SS had run on one
-thread for over 40 minutes. They are not reported here, and
-``signoff/pending`` says so. The top's static drop was not measured by the
-project.
+The run took 100 minutes. ``record`` has no row of the top to compare with,
+since the run was not made with ``--record``; that stays open.
 
 ============ ==========================================================
 Check        Cause
@@ -171,5 +179,11 @@ slack        setup at SS on the transport inputs and hold at FF on scan
 clocks       the port registers stand up to 72 ps from the tree's mean,
              because the groups behind the clock gates are balanced by
              their means; the nine ``ref_clk`` registers have no tree
+ir           3.1% on VDD and 4.0% on VSS against the top's 2% share,
+             inside slices 2 and 7: their current reaches their M6 pins
+             only through the top's M7 straps every 5.4 um
+goals        716 ps of latency and 415 ps of skew over the top's own
+             registers, the reference clock's among them
+record       no row of the top in ``runs/signoff.csv``
 levels       the slice's whole run is OPEN on its mutant score
 ============ ==========================================================

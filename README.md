@@ -14,11 +14,11 @@ is routed to GDS with its views, and its whole sign-off run ends SIGNOFF OPEN,
 with only the mutant score (83.3%, bar 85%) open. The top is routed to GDS
 with the slices merged, with no router marker. Its whole sign-off run passes
 equivalence, RTL match, crossings, bench, coverage, gate-level simulation,
-mutants, grid, DRC, LVS, macros, parasitics, corners, power and the
-constraint checks, and fails slack (setup -275 ps at SS, hold -65 ps at FF),
-electrical (slews and port buffers) and clocks (port skew, the reference
-clock's slew). Its IR-drop and routing checks had not reported when this was
-written. The own flat checks add a clock skew of 134 ps
+mutants, grid, routing, DRC, LVS, macros, parasitics, corners, power and the
+constraint checks, and ends SIGNOFF FAIL on slack (setup -275 ps at SS, hold
+-65 ps at FF), electrical (slews and port buffers), clocks (port skew, the
+reference clock's slew), IR drop (4.0% against 2%), the clock goals and the
+run record. The own flat checks add a clock skew of 134 ps
 and a forwarded `hb_clk` of 235 ps over their budgets. Every miss stands in
 `signoff/pending` with its figure and cause (run record Top back end).
 
@@ -42,7 +42,7 @@ and a forwarded `hb_clk` of 235 ps over their budgets. Every miss stands in
 | Slices' internal latency | 250 ps | 235.3 to 237.4 ps; pins 298.4 to 319.5 ps against 300 ps (6 miss) | top_backend, make clock-tree |
 | SLVT share, both levels | at most 35% of cells | 2.8% (top 5.7%, slice 1.0%) | top_backend, make layout-measure-final |
 | PLL keep-out | no foreign cell or wire below M8 | clean: no cell, no wire | top_backend, make layout-measure-final |
-| Top IR drop | 2% | not reported: the whole run had not reached it when this table was written | top sign-off run |
+| Top IR drop | 2% | 3.1% VDD, 4.0% VSS | top sign-off run |
 | Slice die / top die | goals on `die_area_um2` | 165.780 x 82.890 um / 443.502 x 390.960 um | plan, Sizing |
 
 The run records are in `runs/`, and the sign-off command's figures of each
