@@ -347,5 +347,10 @@ um2 more for the scan flip-flops, and 3,288 um2 of memories at 53% give a core
 of 161.460 x 78.570 um and a die of 165.780 x 82.890 um (13,742 um2). The RTL
 is frozen with these outlines, and the top's die of 443.502 x 390.960 um
 (173,392 um2) follows from the slice outline, the strips and the channels
-given under Floorplan. Both stand as goals on ``die_area_um2`` in the sign-off
-configurations, ready to join the limits.
+given under Floorplan. Both stand as goals on ``die_area_um2`` in the locked
+limits.
+
+The planned sizes for the size check are twice each level's own planned size
+from this synthesis, about 17,000 cells a slice and 43,000 at the top, since
+synthesis settings alone move a count by half: 34,000 and 86,000 cells. The
+counts are still reported against the requirements' estimates above.

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 34000
 
 [limits]
 ir_drop_pct = 1.0
@@ -33,3 +33,8 @@ uncertainty_ns = [0.010, 0.030]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.010, 0.030]
+
+# outline at the RTL freeze: 1:2 at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13742

@@ -72,7 +72,3 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the top resets the slice from rst_n alone in test mode, so the slice reads no test_mode; the port keeps the test interface of every partition alike"
 
-# outline frozen with the RTL, from the synthesized cell and macro area at 53 %
-[[goal]]
-figure = "die_area_um2"
-max = 13742.0

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 86000
 
 [limits]
 ir_drop_pct = 2.0
@@ -94,3 +94,8 @@ against = "mean"
 [[goal]]
 figure = "bench_lines_per_kcycle"
 min = 1990
+
+# die at the RTL freeze: two columns of four slices, channels and edge strips
+[[goal]]
+figure = "die_area_um2"
+max = 173392

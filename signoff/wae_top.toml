@@ -110,11 +110,6 @@ from = ["ref_rst_n"]
 modes = ["func"]
 reason = "ref_rst_n is asynchronous, and clears the reference reset synchronizer, which releases on ref_clk"
 
-# die frozen with the RTL, from the slice outline, the strips and the channels
-[[goal]]
-figure = "die_area_um2"
-max = 173392.0
-
 # interface fields that the specification fixes
 [[allow]]
 what = "constant_output"
