@@ -98,3 +98,11 @@ eqcheck-%:
 .PHONY: equivalence-slice-flow
 equivalence-slice-flow: $(SLICE_BUILD)/5_scan_stitch.v
 	$(MAKE) eqcheck-wae_slice EQ_NETLIST=$< EQ_REMOVE_PORTS=scan_out
+
+# the synthesis, layout, simulation and equivalence tools that the flow calls;
+# a missing one stops the run here rather than halfway through a stage
+.PHONY: tools-present
+tools-present:
+	@status=0; for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; status=1; }; \
+	done; exit $$status
