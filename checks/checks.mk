@@ -178,6 +178,26 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	@$(call need_inputs,$(FLAT_INPUTS),flat timing $*)
 	@$(call flat_timing_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_TOP_NETLIST),$(CHECK_BUILD)/flat/$*.rpt)
 
+# slice port budgets against the flat routed timing, setup at SS and hold at FF
+BUDGET_BUILD ?= $(CHECK_BUILD)/budgets
+
+.PHONY: budgets
+budgets:
+	$(layout_tools)
+	@$(call need_inputs,$(FLAT_INPUTS) signoff/wae_slice.toml,budgets)
+	@mkdir -p $(BUDGET_BUILD)
+	@status=0; for corner in ss ff; do \
+	  rm -f $(BUDGET_BUILD)/$$corner.rpt; \
+	  BUDGET_REPORT=$(BUDGET_BUILD)/$$corner.rpt BUDGET_CORNER=$$corner \
+	    BUDGET_TOP_NETLIST=$(FLAT_TOP_NETLIST) BUDGET_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    BUDGET_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) BUDGET_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	    timeout $(CHECK_TIMEOUT) $(LAYOUT_RUN) checks/budgets.tcl > $(BUDGET_BUILD)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) ' $(BUDGET_BUILD)/$$corner.rpt 2>/dev/null \
+	    || { echo "FAIL $$corner no report, the session stopped: see $(BUDGET_BUILD)/$$corner.log"; status=1; }; \
+	done; \
+	test $$status -eq 0 || { echo "budgets: FAIL, see $(BUDGET_BUILD)"; exit 1; }; \
+	echo "budgets: PASS, $(BUDGET_BUILD)"
+
 # scan shift on the routed netlists
 SCAN_ROUTED_wae_slice = $(FINAL_SLICE).v
 SCAN_ROUTED_wae_top = $(FINAL_TOP).v $(FINAL_SLICE).v
