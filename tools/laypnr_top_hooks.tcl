@@ -2,15 +2,24 @@
 # within reach, and prices 1 % of period at 10 % of area, since the strips have
 # room to spare.
 proc hook_before_placement {} {
-  set_opt_config -close_reachable 1 -area_per_period 10
+  set_opt_config -close_reachable 1 -area_per_period 10 -keep_port_buffers 1
 }
 
 # Repairs time data as sign-off does, by the tables alone. By default they
 # also buffer against crosstalk, which no limit asks for: at global route that
 # added 220,000 buffers on nets over the slices and overflowed the strips.
+# Under that aim the repairs also take out the buffers of ports whose outside
+# the constraints give, which sign-off's port check wants kept.
 proc hook_before_repair {} {
-  set_opt_config -close_reachable 1 -area_per_period 10
+  set_opt_config -close_reachable 1 -area_per_period 10 -keep_port_buffers 1
   set_signoff_aim -placed
+}
+
+# The last misses are repaired on the extracted routes, and each round is
+# routed and extracted again and taken back if it loses.
+proc hook_route_repair {rounds setup_margin hold_margin rules route_args} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
 
 # The router keeps the trunk and branch nets of the hand-built tree to their
