@@ -254,6 +254,36 @@ trunk_layers
 # trees of the strips, their gates and the gated nets
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -buf_list $clock_buffers \
   -root_buf $clock_root_buffer {*}[run_hook clock_tree_options]
+
+# reference clock
+# Its few registers get no tree from the tree builder, so one buffer among
+# them keeps the slew at their clock pins down.
+set ref_mux ""
+foreach inst [$block getInsts] {
+  if {[regexp "^$ref_clock_mux\$" [$inst getName]]} {
+    set ref_mux $inst
+  }
+}
+if {$ref_mux eq ""} {
+  stop_flow "no instance matches $ref_clock_mux"
+}
+foreach iterm [$ref_mux getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set ref_net [$iterm getNet]
+  }
+}
+set ref_xs {}
+set ref_ys {}
+foreach iterm [$ref_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lassign [box_centre [[$iterm getInst] getBBox]] x y
+    lappend ref_xs $x
+    lappend ref_ys $y
+  }
+}
+insert_buffer -net [$ref_net getName] -buffer_cell $ref_buffer -buffer_name clock_ref \
+  -net_name clock_ref_net -location [list [mean $ref_xs] [mean $ref_ys]]
+lappend hand_buffers [$block findInst clock_ref]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -408,30 +438,32 @@ estimate_parasitics -placement
 set before [corner_slacks]
 
 # repair at both corners
+# Hold waits for the global routes, since the clock wires estimated from the
+# placement came out up to 100 ps off their extracted delay, and hold buffers
+# chosen on them went where they were not needed.
 run_hook before_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set after [corner_slacks]
 set repaired_figures [clock_figures]
 
-# Shift mode times the reset inputs on the scan clock, which the functional
-# mode leaves free of hold checks. The switch drops the functional constraints.
-set_mode shift
-read_sdc $::env(TOP_SDC_SHIFT)
-estimate_parasitics -placement
-set shift_before [corner_slacks]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-
 # legalize and check
+# The clock tree's cells are held where they stand from here on, so that later
+# legalization moves no sink of a clock net and its wires stay as balanced.
 detailed_placement
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf_* [$inst getName]] || [string match clock_* [$inst getName]] ||
+      [string match ICG* $master]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement -verbose -report_file_name $report_dir/placement_clock_tree.rpt
 global_connect
 check_supply_pins
 
 # report
 estimate_parasitics -placement
-set shift_after [corner_slacks]
 set report [open $report_dir/clock_tree.rpt w]
 puts $report [format "slice clock tree paths %.1f to %.1f ps at %.1f ps slew" {*}$internal $slice_slew]
 puts $report [format "before balancing: slice pins %.1f ps, groups of the top %.1f to %.1f ps" {*}$natural]
@@ -440,8 +472,7 @@ puts $report [format "delay buffers %d, %d before each column, %.1f ps each; tar
 puts $report [format "groups after balancing %.1f to %.1f ps" \
   [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 puts $report "\n$tree_figures\n"
-puts $report "func before repair\n$before\n\nfunc after repair\n$after\n"
-puts $report "shift before its hold repair\n$shift_before\n\nshift after, legalized\n$shift_after"
+puts $report "func before repair\n$before\n\nfunc after repair of slews and setup\n$after\n"
 puts $report "\nafter the functional repair\n$repaired_figures"
 close $report
 

@@ -11,6 +11,9 @@ trunk_layers
 file delete {*}[glob -nocomplain $report_dir/congestion*.rpt]
 global_route -congestion_report_file $report_dir/congestion_first.rpt
 estimate_parasitics -global_routing
+
+# The port budgets count from the mean clock arrival on the global routes.
+read_sdc $::env(TOP_SDC_FUNC)
 set before [corner_slacks]
 
 # repair on the global routes
@@ -32,6 +35,7 @@ global_route -start_incremental
 set_mode shift
 read_sdc $::env(TOP_SDC_SHIFT)
 estimate_parasitics -global_routing
+read_sdc $::env(TOP_SDC_SHIFT)
 set shift_before [corner_slacks]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

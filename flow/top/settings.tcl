@@ -44,6 +44,8 @@ set place_density 0.55
 # clock wire is more than twice as resistive as the layers that the tree is
 # routed on.
 set clock_mux {u_clock_reset[./]u_core_clock_mux[./]u_mux}
+set ref_clock_mux {u_clock_reset[./]u_ref_clock_mux[./]u_mux}
+set ref_buffer BUFx4_ASAP7_75t_L
 set forward_buffer BUFx16f_ASAP7_75t_SL
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set leaf_buffer BUFx12f_ASAP7_75t_L
@@ -76,6 +78,10 @@ set branch_wire_spacing 0.072
 set setup_margin 20
 set hold_margin 10
 set hold_buffer_percent 50
+
+# repair on the extracted routes
+set route_repair_rounds 2
+set route_setup_margin 10
 
 # routing
 set route_calls 3

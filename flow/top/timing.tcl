@@ -11,9 +11,10 @@ open_stage $build_dir/[dict get $checkpoints $stage] {ss ff}
 if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(TOP_SDC_[string toupper $mode])
 
 # parasitics of the stage
+# The constraints follow them, so that the port budgets count from the mean
+# clock arrival on these wires.
 switch $stage {
   place {
     estimate_parasitics -placement
@@ -32,6 +33,7 @@ switch $stage {
     set title "routed and filled, extracted parasitics"
   }
 }
+read_sdc $::env(TOP_SDC_[string toupper $mode])
 
 set summary [join [lmap line [split [corner_slacks] "\n"] {string cat "$mode  " $line}] "\n"]
 puts $summary
