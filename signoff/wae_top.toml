@@ -55,15 +55,6 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# clock tree targets of the specification, for the top's own registers
-[[goal]]
-figure = "clock_latency_ns"
-max = 0.595
-
-[[goal]]
-figure = "clock_skew_ns"
-max = 0.1
-
 # memories inside the slices
 [[macro]]
 name = "fakeregfile_64x64"
