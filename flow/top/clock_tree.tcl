@@ -291,46 +291,6 @@ estimate_parasitics -placement
 # The slices' sinks lie behind their clock pins by the clock tree paths of the
 # slice's timing view, and the top's registers are balanced to the middle of
 # those paths.
-proc interpolate {index values at} {
-  if {$at <= [lindex $index 0]} {
-    return [lindex $values 0]
-  }
-  for {set i 1} {$i < [llength $index]} {incr i} {
-    set x0 [lindex $index [expr {$i - 1}]]
-    set x1 [lindex $index $i]
-    if {$at <= $x1} {
-      set y0 [lindex $values [expr {$i - 1}]]
-      set y1 [lindex $values $i]
-      return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
-    }
-  }
-  return [lindex $values end]
-}
-
-proc clock_tree_paths {lib slew} {
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  set paths {}
-  foreach kind {min max} {
-    set pattern {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]*)"}
-    if {![regexp [string map [list KIND $kind] $pattern] $text -> template values]} {
-      stop_flow "$lib gives the clock pin no ${kind}_clock_tree_path"
-    }
-    set values [split [string map {" " ""} $values] ,]
-    if {$template eq "scalar"} {
-      lappend paths [lindex $values 0]
-      continue
-    }
-    set pattern {lu_table_template\s*\(\s*TEMPLATE\s*\)\s*\{[^\}]*index_1\s*\(\s*"([^"]*)"}
-    if {![regexp [string map [list TEMPLATE $template] $pattern] $text -> index]} {
-      stop_flow "$lib has no template $template"
-    }
-    lappend paths [interpolate [split [string map {" " ""} $index] ,] $values $slew]
-  }
-  return $paths
-}
-
 proc group_arrivals {sink_group} {
   worst_slack -max
   set arrivals {}
@@ -341,41 +301,6 @@ proc group_arrivals {sink_group} {
     }
   }
   return [dict map {group times} $arrivals {mean $times}]
-}
-
-proc slice_pins {} {
-  return [lmap slice [get_cells -filter "ref_name == wae_slice" *] {get_pins [get_full_name $slice]/clk}]
-}
-
-proc slice_arrival {} {
-  worst_slack -max
-  return [mean [lmap pin [slice_pins] {late_arrival $pin}]]
-}
-
-# Delay buffers stand before the clock input of a driver of the tree, so that
-# the long nets which it drives stay as they are.
-proc delay_before {inst} {
-  global delay_buffer
-  set block [ord::get_db_block]
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    set input [$inst findITerm CLK]
-  }
-  set net [$input getNet]
-  set name clock_delay_[incr ::delay_count]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-  $inst setDoNotTouch 0
-  $net setDoNotTouch 0
-  $input disconnect
-  $input connect $output
-  [$buffer findITerm A] connect $net
-  $inst setDoNotTouch [lindex $held 0]
-  $net setDoNotTouch [lindex $held 1]
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
 }
 
 set slice_slew [mean [lmap pin [slice_pins] {get_property $pin slew_max_rise}]]
@@ -464,6 +389,9 @@ check_supply_pins
 
 # report
 estimate_parasitics -placement
+write_group_report $report_dir/clock_groups_clock_tree.rpt \
+  "clock groups of the top, late arrival at SS in ps, wires estimated from the placement" \
+  [list [group_spread [clock_groups]]]
 set report [open $report_dir/clock_tree.rpt w]
 puts $report [format "slice clock tree paths %.1f to %.1f ps at %.1f ps slew" {*}$internal $slice_slew]
 puts $report [format "before balancing: slice pins %.1f ps, groups of the top %.1f to %.1f ps" {*}$natural]

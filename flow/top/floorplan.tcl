@@ -222,10 +222,10 @@ set regions [list \
   hb1_*           "right:$edge_clear-[expr {$middle - 6}]" \
   rst_n           "top:$edge_clear-$west_strip" \
   test_mode       "top:$edge_clear-$west_strip" \
-  scan_in*        "top:$edge_clear-[expr {$die_width - $edge_clear}]" \
+  scan_in*        "top:[expr {$west_strip + $edge_clear}]-[expr {$die_width - $edge_clear}]" \
   scan_clk        "bottom:$edge_clear-$west_strip" \
   scan_en         "bottom:$edge_clear-$west_strip" \
-  scan_out*       "bottom:$edge_clear-[expr {$die_width - $edge_clear}]" \
+  scan_out*       "bottom:[expr {$west_strip + $edge_clear}]-[expr {$die_width - $edge_clear}]" \
 ]
 set constrained {}
 foreach {pattern region} $regions {
@@ -245,6 +245,21 @@ if {[llength $loose] > 0} {
   stop_flow "ports without an edge: $loose"
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $edge_clear
+
+# The placer of pins once put scan_clk and a scan output on one slot where
+# their regions overlapped, which the global router refuses.
+set slots {}
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      set slot [list [[$box getTechLayer] getName] [$box xMin] [$box yMin]]
+      if {[dict exists $slots $slot]} {
+        stop_flow "ports [dict get $slots $slot] and [$port getName] share a pin slot at $slot"
+      }
+      dict set slots $slot [$port getName]
+    }
+  }
+}
 
 # floorplan checks
 set die_box [$block getDieArea]

@@ -61,6 +61,11 @@ set trunk_layer M6
 set branch_layer M7
 set leaf_skew 30
 set max_delay_buffers 12
+set max_slice_delays 4
+
+# delay of one delay buffer in a clock path at SS, as the balance at the
+# clock tree stage measures it
+set delay_step 28.0
 
 # M6 allows only on-grid rectangles of widths from its width table
 # (RECTONLY, RIGHTWAYONGRIDONLY), and a wide trunk left 180 router markers
@@ -253,4 +258,189 @@ proc microns {dbu} {
 
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# clock tree balance
+# The slices' sinks lie behind their clock pins by the clock tree paths of the
+# slice's timing view.
+proc interpolate {index values at} {
+  if {$at <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    if {$at <= $x1} {
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
+    }
+  }
+  return [lindex $values end]
+}
+
+proc clock_tree_paths {lib slew} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set paths {}
+  foreach kind {min max} {
+    set pattern {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]*)"}
+    if {![regexp [string map [list KIND $kind] $pattern] $text -> template values]} {
+      stop_flow "$lib gives the clock pin no ${kind}_clock_tree_path"
+    }
+    set values [split [string map {" " ""} $values] ,]
+    if {$template eq "scalar"} {
+      lappend paths [lindex $values 0]
+      continue
+    }
+    set pattern {lu_table_template\s*\(\s*TEMPLATE\s*\)\s*\{[^\}]*index_1\s*\(\s*"([^"]*)"}
+    if {![regexp [string map [list TEMPLATE $template] $pattern] $text -> index]} {
+      stop_flow "$lib has no template $template"
+    }
+    lappend paths [interpolate [split [string map {" " ""} $index] ,] $values $slew]
+  }
+  return $paths
+}
+
+proc slice_pins {} {
+  return [lmap slice [get_cells -filter "ref_name == wae_slice" *] {get_pins [get_full_name $slice]/clk}]
+}
+
+proc slice_arrival {} {
+  worst_slack -max
+  return [mean [lmap pin [slice_pins] {late_arrival $pin}]]
+}
+
+# Delay buffers stand before the clock input of a driver of the tree, so that
+# the long nets which it drives stay as they are.
+proc delay_before {inst} {
+  global delay_buffer
+  set block [ord::get_db_block]
+  if {![info exists ::delay_count]} {
+    set ::delay_count 0
+    foreach other [$block getInsts] {
+      if {[regexp {^clock_delay_([0-9]+)$} [$other getName] -> index] && $index > $::delay_count} {
+        set ::delay_count $index
+      }
+    }
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  set net [$input getNet]
+  set name clock_delay_[incr ::delay_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $input disconnect
+  $input connect $output
+  [$buffer findITerm A] connect $net
+  $inst setDoNotTouch [lindex $held 0]
+  $net setDoNotTouch [lindex $held 1]
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# Each register of the top belongs to the group of the nearest clock gate or
+# strip buffer above it, found by walking up its clock net.
+proc clock_group_of {net} {
+  global group_of_net
+  set walked {}
+  set group ""
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[info exists group_of_net($name)]} {
+      set group $group_of_net($name)
+      break
+    }
+    lappend walked $name
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set group [$inst getName]
+      break
+    }
+    if {[regexp {^clock_strip_(west|east)$} [$inst getName] -> side]} {
+      set group $side
+      break
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  foreach name $walked {
+    set group_of_net($name) $group
+  }
+  return $group
+}
+
+proc clock_groups {} {
+  global group_of_net
+  array unset group_of_net
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set group [clock_group_of [$clock getNet]]
+    if {$group ne ""} {
+      dict set groups [string map {\\ ""} "[$inst getName]/CLK"] $group
+    }
+  }
+  return $groups
+}
+
+proc group_driver {group} {
+  set block [ord::get_db_block]
+  if {$group in {west east}} {
+    return [$block findInst clock_strip_$group]
+  }
+  return [$block findInst $group]
+}
+
+# mean, earliest and latest late arrival of each group
+proc group_spread {groups} {
+  worst_slack -max
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $groups $name]} {
+      dict lappend arrivals [dict get $groups $name] [late_arrival $pin]
+    }
+  }
+  return [dict map {group times} $arrivals {
+    list [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]
+  }]
+}
+
+proc write_group_report {file title spreads} {
+  set report [open $file w]
+  puts $report "$title\n"
+  puts $report [format "%-58s %6s %8s %8s %8s" group sinks mean early late]
+  foreach group [lsort [dict keys [lindex $spreads 0]]] {
+    set line [format "%-58s" $group]
+    foreach spread $spreads {
+      if {[dict exists $spread $group]} {
+        lassign [dict get $spread $group] mean early late count
+        append line [format " %6d %8.1f %8.1f %8.1f" $count $mean $early $late]
+      }
+    }
+    puts $report $line
+  }
+  close $report
 }

@@ -61,6 +61,8 @@ dict for {flavour count} $flavours {
 }
 if {$stage ne "place" && $mode eq "func"} {
   puts $report "\nlate clock arrivals at the slow corner\n[clock_figures]"
+  write_group_report $report_dir/clock_groups_${stage}_timing.rpt \
+    "clock groups of the top, late arrival at SS in ps, $title" [list [group_spread [clock_groups]]]
 }
 puts $report ""
 close $report
