@@ -5,6 +5,7 @@ include tools/laypnr.mk
 include tools/laypnr_top.mk
 include flow/slice.mk
 include flow/top.mk
+include flow/views.mk
 include tools/tools.mk
 include tools/checks_tools.mk
 include checks/checks.mk
@@ -46,7 +47,7 @@ ci: bench synth-wae_slice slice-gpl equivalence-slice-flow synth-wae_top early s
 # fails if any of them did.
 SIGNOFF_CORES ?= 4
 .PHONY: signoff
-signoff: slice-final slice-views top-final top-power-sources-check
+signoff: slice-final slice-views top-final top-power-sources-check views
 	@status=0; \
 	$(SIGNOFF) run signoff/wae_slice.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/wae_top.toml -j $(SIGNOFF_CORES) || status=1; \
