@@ -98,15 +98,39 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 eliminate_dead_logic
 
 # scan pins above and below their chains
+# A pin goes east in steps of a micron until no other port's pin lies within
+# half a micron on that edge, since two pins on one slot stop the router.
 set die [$block getDieArea]
+proc free_edge_x {block x y skip} {
+  set taken {}
+  foreach port [$block getBTerms] {
+    if {[$port getName] eq $skip} {
+      continue
+    }
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box yMin] <= $y && [$box yMax] >= $y} {
+          lappend taken [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+      }
+    }
+  }
+  set x [microns $x]
+  while {[llength [lmap other $taken {expr {abs($other - $x) < 0.5 ? 1 : [continue]}}]] > 0} {
+    set x [expr {$x + 1.0}]
+  }
+  return $x
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [lindex $chains $chain]
   lassign [[lindex $order 0] getLocation] x_in
   lassign [[lindex $order end] getLocation] x_out
-  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical \
-    -location [list [microns $x_in] [microns [$die yMax]]] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical \
-    -location [list [microns $x_out] [microns [$die yMin]]] -force_to_die_boundary
+  set name "scan_in\[$chain\]"
+  place_pin -pin_name $name -layer $pin_layer_vertical -force_to_die_boundary \
+    -location [list [free_edge_x $block $x_in [$die yMax] $name] [microns [$die yMax]]]
+  set name "scan_out\[$chain\]"
+  place_pin -pin_name $name -layer $pin_layer_vertical -force_to_die_boundary \
+    -location [list [free_edge_x $block $x_out [$die yMin] $name] [microns [$die yMin]]]
 }
 
 # chain report
