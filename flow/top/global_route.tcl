@@ -13,33 +13,58 @@ global_route -congestion_report_file $report_dir/congestion_first.rpt
 estimate_parasitics -global_routing
 
 # clock groups balanced again on the global routes
-# The tree was balanced on wires estimated from the placement. Each group that
-# comes early of the slices' sinks on the global routes gets delay buffers
-# before its gate or strip buffer, and the slices wait for groups that come
-# late, so that hold is repaired on a balanced tree.
+# The tree was balanced on wires estimated from the placement, which came out
+# some tens of ps early on the global routes. Each group is brought to the
+# slices' sinks again: a group that comes early gets more delay buffers before
+# its gate or strip buffer, and one that comes late gives back some of those
+# that the clock tree stage put there.
+proc delay_remove {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  set delay [[$input getNet] getFirstOutput]
+  if {$delay eq "NULL" || ![string match clock_delay_* [[$delay getInst] getName]]} {
+    return 0
+  }
+  set delay [$delay getInst]
+  set upstream [[$delay findITerm A] getNet]
+  set inner [$input getNet]
+  set held [list [$inst isDoNotTouch] [$upstream isDoNotTouch]]
+  $inst setDoNotTouch 0
+  $upstream setDoNotTouch 0
+  $inner setDoNotTouch 0
+  $delay setDoNotTouch 0
+  $input disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $inner
+  $input connect $upstream
+  $inst setDoNotTouch [lindex $held 0]
+  $upstream setDoNotTouch [lindex $held 1]
+  return 1
+}
+
 set groups [clock_groups]
 set spread_before [group_spread $groups]
 set slice_slew [mean [lmap pin [slice_pins] {get_property $pin slew_max_rise}]]
 set internal [clock_tree_paths $slice_views/wae_slice_ss.lib $slice_slew]
-set slice_before [slice_arrival]
-global_route -start_incremental
-set slice_delays 0
-set latest [tcl::mathfunc::max {*}[lmap spread [dict values $spread_before] {lindex $spread 0}]]
-while {$slice_delays < $max_slice_delays && [slice_arrival] + [mean $internal] + $delay_step / 2 < $latest} {
-  foreach column {0 1} {
-    delay_before [[ord::get_db_block] findInst clock_column_$column]
-  }
-  incr slice_delays
-  estimate_parasitics -global_routing
-}
 set target [expr {[slice_arrival] + [mean $internal]}]
-set group_delays 0
+set added 0
+set removed 0
+global_route -start_incremental
 for {set pass 0} {$pass < 2} {incr pass} {
   dict for {group spread} [group_spread $groups] {
-    set count [expr {min(int(round(($target - [lindex $spread 0]) / $delay_step)), $max_delay_buffers)}]
-    for {set i 0} {$i < $count} {incr i} {
-      delay_before [group_driver $group]
-      incr group_delays
+    set count [expr {int(round(($target - [lindex $spread 0]) / $delay_step))}]
+    set driver [group_driver $group]
+    for {set i 0} {$i < min($count, $max_delay_buffers)} {incr i} {
+      delay_before $driver
+      incr added
+    }
+    for {set i 0} {$i < -$count} {incr i} {
+      if {![delay_remove $driver]} {
+        break
+      }
+      incr removed
     }
   }
   detailed_placement
@@ -57,8 +82,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set spread_after [group_spread $groups]
 write_group_report $report_dir/clock_groups_global_route.rpt \
-  [format "clock groups of the top, late arrival at SS in ps on the global routes, before and after %d delay buffers; slice pins %.1f then %.1f ps after %d delays each; target %.1f ps" \
-    $group_delays $slice_before [slice_arrival] $slice_delays $target] \
+  [format "clock groups of the top, late arrival at SS in ps on the global routes, before and after %d delay buffers were added and %d taken out; slice pins %.1f ps; target %.1f ps" \
+    $added $removed [slice_arrival] $target] \
   [list $spread_before $spread_after]
 
 # The port budgets count from the mean clock arrival on the global routes.

@@ -53,7 +53,7 @@ set delay_buffer BUFx4_ASAP7_75t_L
 set gate_master ICGx4_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set forward_spacing 200.0
+set forward_spacing 135.0
 set trunk_spacing 200.0
 set clock_pin_clearance 2.0
 set clock_wire_layer M5
@@ -61,7 +61,6 @@ set trunk_layer M6
 set branch_layer M7
 set leaf_skew 30
 set max_delay_buffers 12
-set max_slice_delays 4
 
 # delay of one delay buffer in a clock path at SS, as the balance at the
 # clock tree stage measures it
