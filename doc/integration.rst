@@ -322,10 +322,10 @@ arrival in the flat timing, and sets the port slacks beside those of flat
 timing of both levels. On the layout of the run record Top back end the
 inputs agreed within 3 ps on most ports and within 26 ps on every port. The
 outputs read 23 to 27 ps worse in the view, 33 ps at the hold of the host
-write valids and 52 ps on ``scan_out``. Flat timing
-credits the part of the tree that a port register shares with the reference
-register (24.4 ps at SS on ``ack_valid``), which a view can't see, so the view
-is pessimistic at the outputs by about that much.
+write valids and 52 ps on ``scan_out``. Flat timing credits the part of the
+tree that a port register shares with the reference register (24.4 ps at SS
+on ``ack_valid``), which a view can't see, so the view is pessimistic at the
+outputs by about that much.
 
 ``make budgets`` holds each slice port to the 650 ps that the slice leaves
 outside for setup and the 0 ps for hold, worst of the eight slices, with the
