@@ -200,6 +200,25 @@ other is the sink tree: a root buffer, a trunk on double-width M6 along the
 middle channel, and branches on M7 to the slices' clock pins at each column's
 centre. The top's own flip-flops are balanced to the slices' sinks.
 
+The top's flip-flops fall into groups, one behind each clock gate and one for
+the free-running flip-flops of each strip. Each group is balanced twice. After
+the tree is built, delay buffers before each gate or strip buffer bring the
+group's mean arrival to the slices' sinks (the slice's pin arrival plus the
+clock tree path of its timing view), on wires estimated from the placement.
+After global routing the groups are measured again on the global routes. A
+late group gives back delay buffers, the slices wait for groups that stay late
+as long as their deepest sinks stay 20 ps under the insertion limit, and early
+groups take more delay buffers. Hold is repaired only after that. From the
+tree on, the clock tree's cells are held in place, so that no later
+legalization moves a clock sink and its wires.
+
+The first and last flip-flops of each interface on ``clk_core`` are fenced
+before placement in a strip beside that interface's pins, at half density and
+2 um in from the edge. Their paths through the ports stay short, and the
+trees of their groups stay tight enough for the port skew limit. The nine
+flip-flops of ``ref_clk`` get one buffer among them, which the tree builder
+would not give a clock of that size.
+
 =================================================== ==========
 Clock budget from ``CLKOUT``                        Limit
 =================================================== ==========
@@ -220,6 +239,12 @@ Modes
 ``func`` has ``test_mode`` and ``scan_en`` at 0. ``shift`` has both at 1, and
 every flip-flop shifts on ``scan_clk`` at 100 MHz. Each slice has four scan
 chains and the top sixteen of its own, so chains are of similar length. The
+top's chains are stitched group by group of the clock tree, each group walked
+by place, and the list cut into sixteen chains. A hop between two groups sees
+the 5% derate on both of their unshared trees, about 50 ps that only hold
+buffers could pay, so this leaves some sixty such hops in place of thousands.
+The ``ref_clk`` flip-flops come last, since a hop from them into a ``clk_core``
+group would need the whole latency of the core tree in hold buffers. The
 reset synchronizers' flip-flops are left out of the chains, and no chain ends
 on a synchronizer's first stage. The PLL control registers are on the chains,
 so while ``test_mode`` is 1 the PLL's ``EN`` and ``FBDIV`` pins are held at 0

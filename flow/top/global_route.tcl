@@ -49,16 +49,25 @@ set spread_before [group_spread $groups]
 set slice_slew [mean [lmap pin [slice_pins] {get_property $pin slew_max_rise}]]
 set internal [clock_tree_paths $slice_views/wae_slice_ss.lib $slice_slew]
 set target [expr {[slice_arrival] + [mean $internal]}]
+set slice_before [slice_arrival]
 set added 0
 set removed 0
 global_route -start_incremental
-for {set pass 0} {$pass < 2} {incr pass} {
+
+# Late groups first give back delays that the clock tree stage put before
+# them. Groups that are still late then have the slices wait for them, as far
+# as the insertion limit at the slices' deepest sinks allows, and every group
+# is then brought to the new target.
+proc balance_groups {only_late} {
+  global groups target delay_step max_delay_buffers added removed report_dir
   dict for {group spread} [group_spread $groups] {
     set count [expr {int(round(($target - [lindex $spread 0]) / $delay_step))}]
     set driver [group_driver $group]
-    for {set i 0} {$i < min($count, $max_delay_buffers)} {incr i} {
-      delay_before $driver
-      incr added
+    if {!$only_late} {
+      for {set i 0} {$i < min($count, $max_delay_buffers)} {incr i} {
+        delay_before $driver
+        incr added
+      }
     }
     for {set i 0} {$i < -$count} {incr i} {
       if {![delay_remove $driver]} {
@@ -70,10 +79,25 @@ for {set pass 0} {$pass < 2} {incr pass} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_balance.rpt
   estimate_parasitics -global_routing
-  if {$pass == 0} {
-    global_route -start_incremental
-  }
+  global_route -start_incremental
 }
+balance_groups 1
+set means [lmap spread [dict values [group_spread $groups]] {lindex $spread 0}]
+set latest [lindex [lsort -real $means] [expr {int(0.95 * ([llength $means] - 1))}]]
+set slice_delays 0
+while {[slice_arrival] + [mean $internal] < $latest - $delay_step / 2 &&
+       [slice_arrival] + [lindex $internal 1] + $delay_step < $insertion_limit - $insertion_margin} {
+  foreach column {0 1} {
+    delay_before [[ord::get_db_block] findInst clock_column_$column]
+  }
+  incr slice_delays
+  estimate_parasitics -global_routing
+}
+set target [expr {[slice_arrival] + [mean $internal]}]
+balance_groups 0
+balance_groups 0
+global_route -end_incremental -congestion_report_file $report_dir/congestion_balance.rpt
+estimate_parasitics -global_routing
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match clock_delay_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
@@ -82,8 +106,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set spread_after [group_spread $groups]
 write_group_report $report_dir/clock_groups_global_route.rpt \
-  [format "clock groups of the top, late arrival at SS in ps on the global routes, before and after %d delay buffers were added and %d taken out; slice pins %.1f ps; target %.1f ps" \
-    $added $removed [slice_arrival] $target] \
+  [format "clock groups of the top, late arrival at SS in ps on the global routes, before and after %d delay buffers were added and %d taken out; slice pins %.1f then %.1f ps after %d delays before each column; target %.1f ps" \
+    $added $removed $slice_before [slice_arrival] $slice_delays $target] \
   [list $spread_before $spread_after]
 
 # The port budgets count from the mean clock arrival on the global routes.

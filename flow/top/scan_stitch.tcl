@@ -16,26 +16,93 @@ if {$flop_count < $scan_chains} {
   stop_flow "only $flop_count scan flip-flops"
 }
 
-# chains by lane
-# The flip-flops are cut west to east into lanes of equal count, one a chain,
-# and each lane is walked north to south in bands of two microns, turning at
-# the end of each band.
+# chains by clock group
+# A scan hop between two clock groups sees the 5 % derate on both of their
+# unshared trees, some 50 ps that only hold buffers could pay. So the
+# flip-flops are taken group by group, each group walked north to south in
+# bands of two microns, turning at the end of each band, and the groups in
+# order of their centres. The list is then cut into chains of equal length,
+# which leaves a few dozen hops between groups.
 set band 2.0
-set flops [lsort -real -index 1 $flops]
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      return [$source getName]
+    }
+    if {![regexp {^BUF} [[$source getMaster] getName]]} {
+      return [$source getName]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+set slice_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "wae_slice"} {
+    lappend slice_edges [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]
+  }
+}
+set slice_edges [lsort -real -unique $slice_edges]
+set centre_x [expr {([lindex $slice_edges 1] + [lindex $slice_edges 2]) / 2.0}]
+set members {}
+foreach flop $flops {
+  lassign $flop inst x y
+  set group [clock_source $inst]
+  if {[regexp "^$clock_mux\$" $group]} {
+    set group [expr {$x < $centre_x ? "west" : "east"}]
+  }
+  dict lappend members $group $flop
+}
+set centres {}
+dict for {group list} $members {
+  set xs [lmap flop $list {lindex $flop 1}]
+  set ys [lmap flop $list {lindex $flop 2}]
+  lappend centres [list $group [mean $xs] [mean $ys]]
+}
+# The reference clock's few flip-flops go last, since a hop from them into a
+# group of clk_core would need the whole latency of the core tree in hold
+# buffers, while the hop into them has it to spare.
+set reference_groups [lmap entry $centres {
+  if {![regexp "^$ref_clock_mux\$" [lindex $entry 0]]} continue
+  set entry
+}]
+set core_groups [lmap entry $centres {
+  if {[regexp "^$ref_clock_mux\$" [lindex $entry 0]]} continue
+  set entry
+}]
+set ordered {}
+foreach entry [concat [lsort -real -index 1 $core_groups] $reference_groups] {
+  lassign $entry group
+  set walk {}
+  foreach flop [dict get $members $group] {
+    lassign $flop inst x y
+    set row [expr {int(floor(-$y / $band))}]
+    set along [expr {$row % 2 == 0 ? $x : -$x}]
+    lappend walk [list $inst $row $along]
+  }
+  set walk [lsort -real -index 2 $walk]
+  set walk [lsort -integer -index 1 $walk]
+  lappend ordered {*}[lmap flop $walk {lindex $flop 0}]
+}
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chains}]
   set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-  set lane {}
-  foreach flop [lrange $flops $first $last] {
-    lassign $flop inst x y
-    set row [expr {int(floor(-$y / $band))}]
-    set along [expr {$row % 2 == 0 ? $x : -$x}]
-    lappend lane [list $inst $row $along]
+  lappend chains [lrange $ordered $first $last]
+}
+set crossings 0
+foreach chain $chains {
+  for {set i 1} {$i < [llength $chain]} {incr i} {
+    if {[clock_source [lindex $chain $i]] ne [clock_source [lindex $chain [expr {$i - 1}]]]} {
+      incr crossings
+    }
   }
-  set lane [lsort -real -index 2 $lane]
-  set lane [lsort -integer -index 1 $lane]
-  lappend chains [lmap flop $lane {lindex $flop 0}]
 }
 
 # No chain may end on the first stage of a synchronizer, whose output settles
@@ -138,6 +205,7 @@ set report [open $report_dir/scan_chains.rpt w]
 puts $report "flip-flops on chains $flop_count"
 puts $report "chains $scan_chains"
 puts $report "tails moved off a synchronizer $tails_moved"
+puts $report "clock groups [dict size $members], hops between gates or strips $crossings"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [lindex $chains $chain]
   puts $report [format "chain %2d  length %5d  first %s  last %s" $chain [llength $order] \

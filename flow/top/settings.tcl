@@ -38,6 +38,14 @@ set bump_pad 16.0
 # placement
 set place_density 0.55
 
+# The first and last registers of each interface on clk_core are fenced in a
+# strip beside its pins, at half density, leaving room for the port buffers
+# between the strip and the edge.
+set port_interfaces {rec0 rec1 ack rck hb0 hb1}
+set port_region_gap 2.0
+set port_region_density 0.5
+set port_region_min_width 3.0
+
 # clock tree
 # The hand-built paths run on SLVT buffers, the strips' trees on LVT, as the
 # slices' do. Clock wires are estimated as M5, because the platform's default
@@ -61,6 +69,12 @@ set trunk_layer M6
 set branch_layer M7
 set leaf_skew 30
 set max_delay_buffers 12
+
+# The slices may wait for late groups of the top only as far as their deepest
+# sinks stay under the specification's insertion limit, with a margin for the
+# routed wires.
+set insertion_limit 595.0
+set insertion_margin 20.0
 
 # delay of one delay buffer in a clock path at SS, as the balance at the
 # clock tree stage measures it
