@@ -42,14 +42,15 @@ early-wae_top: build/synth/wae_top/wae_top.v
 .PHONY: ci
 ci: bench synth-wae_slice slice-gpl equivalence-slice-flow synth-wae_top early slice-check-cases xstate scan-shift-wae_slice
 
-# Every level is built from its netlist to GDS, then each is signed off in
-# full, slice first, and the own checks run. Every step runs, and the target
-# fails if any of them did.
+# Every level is built from its netlist to GDS with its views, then each is
+# signed off in full and recorded, slice first, and the own checks run with
+# the slice budgets and the top's timing model against flat timing. Every
+# step runs, and the target fails if any of them did.
 SIGNOFF_CORES ?= 4
 .PHONY: signoff
 signoff: slice-final slice-views top-final top-power-sources-check views
 	@status=0; \
-	$(SIGNOFF) run signoff/wae_slice.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/wae_top.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(SIGNOFF) run signoff/wae_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(SIGNOFF) run signoff/wae_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) checks budgets views-compare || status=1; \
 	exit $$status
