@@ -1,14 +1,16 @@
 include = ["signoff/wae_top.limits.toml", "signoff/wae_top_power.toml"]
 design = "design.json"
 
-# an early run may point this at provisional views of the slice
+# an early run may point this at provisional views of the slice, and a
+# trial at another build of the top
 [vars]
 slice_views = "build/slice/views"
+top_build = "build/top"
 
 [files]
 synth = "build/synth/wae_top/wae_top.v"
-def = "build/top/final/wae_top.def"
-gds = "build/top/final/wae_top.gds"
+def = "$top_build/final/wae_top.def"
+gds = "$top_build/final/wae_top.gds"
 
 [[mode]]
 name = "func"
