@@ -484,3 +484,29 @@ slice's acknowledgement queue has room for the commit that it may make, and
 record lookups wait for room in the same way. Until there is room, completions
 stay in the vector with their slots and credits held, so no acknowledgement is
 dropped or overwritten while ``ack_take`` stays low.
+
+Memories
+~~~~~~~~
+
+Each slice contains eight memories, each clock pin behind its own clock gate.
+
+================================= ============ ===============================
+Instance                          Words x bits Content
+================================= ============ ===============================
+``u_pt_way0`` to ``u_pt_way3``    64 x 64      one page-table way each, by set
+``u_bitmap``                      64 x 256     line maps of the four ways of a
+                                               set
+``u_apply_lo``, ``u_apply_hi``    128 x 64     beat data of the 32 slots,
+                                               bits [63:0] and [127:64]
+``u_apply_mask``                  64 x 64      byte masks in words 0 to 31,
+                                               host addresses in words 32 to
+                                               63
+================================= ============ ===============================
+
+A memory is enabled only for an access. Its read or chip enable is asserted
+only in a cycle whose read word the slice uses, and its write enable only for
+a word that is written. Once the engine holds no record, read check,
+acknowledgement or host write, and no port has carried a valid, a
+completion or an acknowledgement for 48 cycles, every read, write and chip
+enable of every memory stays low. This holds from 200 cycles after the core
+reset is released, which leaves out the reset sweep.
