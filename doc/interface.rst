@@ -260,9 +260,26 @@ Without contention a read check is granted six cycles after its request
 transfer: a request accepted at edge 0 gives ``rck_gnt_valid`` high in the cycle
 after edge 6. The specification's limit is seven cycles.
 
+A slice's page-table pipeline looks up completions ahead of records and read
+checks, with an age bound. While a record or read check waits at the head of
+the slice's queue, at most four completions in a row are looked up before it,
+and the next lookup is then its own. The count starts again after every cycle
+in which no completion is looked up. A read check that meets a run of
+completions in its slice is therefore granted exactly ten cycles after its
+request transfer when the run lasts that long, and never later.
+
 A slice holds at most ``STALL_DEPTH`` read checks. When all places of a slice
 are taken, a further read check for that slice waits in the top's request
 register and ``rck_req_ready`` stays low until a grant of that slice has left.
+
+The places of a slice are numbered from 0, and a read check takes the lowest
+free place at its lookup. A read check that is granted at its lookup while the
+slice's grant link is idle leaves at once and frees its place in the same
+cycle. Every other read check keeps its place until its grant leaves the slice.
+Read checks that are ready at the same time leave in the order of their places,
+starting at the place after the last one whose grant left from its place and
+wrapping from place ``STALL_DEPTH`` - 1 to place 0. A grant made at the lookup
+does not move that starting point, and a core reset sets it to place 0.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -314,6 +331,11 @@ a commit and an offered commit of its page and version       not merged, a secon
                                                              follows
 a commit while the acknowledgement queue is full             the completion waits in the
                                                              completion vector
+completions and a record or read check at the head of its    completions first, at most
+slice's queue                                                four in a row
+read checks of one slice ready to be granted together        in the order of their places,
+                                                             from the place after the last
+                                                             grant
 ============================================================ ==============================
 
 Resets
@@ -462,6 +484,13 @@ one-cycle ``ack_take``. Because ``ack_take`` is registered at both ends, the
 taken acknowledgement stays at the slice's pins for two more cycles, and the
 top ignores a slice's link in the two cycles after it took from it. The grant
 link works the same way with ``gnt_take``.
+
+A slice holds at most five acknowledgements that the top has not taken, four
+in its queue and one at its pins. A lookup that may make an acknowledgement is
+issued only while fewer than five are held, counting the one that a lookup
+still in progress may make. With ``ack_take`` low, a sixth record that makes an
+acknowledgement, such as a stale line, therefore waits at the head of the
+slice's queue, and the records and read checks behind it wait with it.
 
 Host link
 ~~~~~~~~~

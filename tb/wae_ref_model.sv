@@ -15,6 +15,14 @@ package wae_ref_model;
   localparam logic [1:0] CODE_STALE  = 2'd2;
   localparam logic [1:0] CODE_CONFIG = 2'd3;
 
+  // read-check latency from the request transfer without contention, and the
+  // number of completions that may pass a waiting lookup
+  localparam int CHECK_CYCLES = 6;
+  localparam int AGE_LIMIT = 4;
+
+  // acknowledgements a slice holds until the top takes them, four queued and one at its pins
+  localparam int SLICE_ACKS = 5;
+
   typedef enum int {
     OUTCOME_WRITE,
     OUTCOME_DUPLICATE,
@@ -522,6 +530,24 @@ package wae_ref_model;
       end
       grants++;
       return int'(cycle - entry.accepted) - 1;
+    endfunction
+
+    // A read check that meets a run of completions in its slice waits for
+    // exactly AGE_LIMIT of them.
+    function int contended_grant_cycles();
+      return CHECK_CYCLES + AGE_LIMIT;
+    endfunction
+
+    // Ready read checks of a slice leave in the order of their places, from
+    // the place after the last grant, wrapping at the last place.
+    function int next_grant_place(bit ready [], int last);
+      int place;
+      for (int k = 1; k <= ready.size(); k++) begin
+        place = (last + k) % ready.size();
+        if (ready[place])
+          return place;
+      end
+      return -1;
     endfunction
 
     // lines the transport must send again after a core reset, in acceptance order

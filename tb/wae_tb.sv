@@ -17,6 +17,7 @@ module wae_tb;
 `define STALL_DEPTH 24
 `endif
   localparam int STALL_DEPTH = `STALL_DEPTH;
+  localparam int COMPLETION_RUN = 20;
 
   string test_name = "workload";
   int    seed = 1;
@@ -1197,6 +1198,10 @@ module wae_tb;
     $display("FIGURE read_check_cycles %0d", worst);
 
     for (int s = 0; s < 8; s++)
+      for (int offset = 0; offset < 4; offset++)
+        completion_run_case(s, offset);
+
+    for (int s = 0; s < 8; s++)
       order_case(s);
     for (int s = 0; s < 8; s++)
       for (int offset = 0; offset < 7; offset++) begin
@@ -1259,6 +1264,9 @@ module wae_tb;
     second_tag = send_read_check(other);
     wait_cycles(40);
     expect_pending(tag, "DR-1 behind other records of its slice");
+
+    // the other page commits first, so that no completion meets the one that commits the page
+    wait_commit(other, version, 8, 400, "DR-1 busy slice, other page");
     release_hold(page);
     wait_granted(tag, 300, "DR-1 busy slice");
     report_grant("DR-1 busy slice", page, tag);
@@ -1277,6 +1285,47 @@ module wae_tb;
     wait_granted(tag, 400, "DR-1 parked");
     report_grant("DR-1 parked", page, tag);
     wait_idle(1000, "DR-1 end");
+  endtask
+
+  // Completions of one slice stream in, one a cycle, while read checks of
+  // pages without an entry reach the slice. The first read check is swept
+  // around the start of the stream and the second comes well inside it, so
+  // that it waits for exactly the completions that the age bound lets pass.
+  task automatic completion_run_case(int slice, int offset);
+    page_t       held;
+    version_t    version;
+    logic [15:0] first;
+    logic [15:0] second;
+    longint      release_at;
+    string       what;
+
+    held    = fresh_page(slice, rng.range(0, 63));
+    version = 16'(rng.range(0, 65535));
+    what    = $sformatf("read checks in a run of completions on slice %0d, offset %0d", slice, offset);
+    hold(held);
+    for (int l = 0; l < COMPLETION_RUN; l++)
+      send_line(l % 2, held, version, l);
+    wait_written(held, COMPLETION_RUN, 600, what);
+    wait_cycles(100);
+    release_hold(held);
+    release_at = cycle;
+    wait_cycles(offset);
+    first = send_read_check(fresh_page(slice, other_set(set_of(held))));
+    wait_cycles(12 - offset);
+    second = send_read_check(fresh_page(slice, other_set(set_of(held))));
+    wait_granted(first, 100, what);
+    wait_granted(second, 100, what);
+    if (model.done_count(held) != COMPLETION_RUN || model.last_done(held) - release_at > COMPLETION_RUN + 2)
+      fail($sformatf("%s: the completions did not come in one run", what));
+    if (grant_latency[first] > model.contended_grant_cycles())
+      fail($sformatf("%s: first read check granted after %0d cycles, at most %0d allowed", what,
+                     grant_latency[first], model.contended_grant_cycles()));
+    if (grant_latency[second] != model.contended_grant_cycles())
+      fail($sformatf("%s: second read check granted after %0d cycles, expected %0d", what,
+                     grant_latency[second], model.contended_grant_cycles()));
+    if (trace)
+      $display("%s: latencies %0d and %0d", what, grant_latency[first], grant_latency[second]);
+    wait_idle(500, what);
   endtask
 
   // A read check follows a record of its page by a swept number of cycles,
@@ -1745,6 +1794,7 @@ module wae_tb;
     int          release_order [$];
     logic [15:0] tags [$];
     logic [15:0] inverse [$];
+    int          cases;
 
     boot();
     configure_pools(0);
@@ -1754,8 +1804,9 @@ module wae_tb;
       full_set_case(s);
       parked_case(s);
       burst_case(s);
-      for (int k = 4; k < 7; k++)
-        deep_queue_case(s, k);
+      place_reuse_case(s);
+      for (int waiting = 1; waiting < 3; waiting++)
+        deep_queue_case(s, waiting);
     end
 
     // The read checks of the two fills meet the same places in the same
@@ -1779,20 +1830,103 @@ module wae_tb;
       release_order = '{3, 2, 1, 0};
       stalled_case(s, owner, inverse, release_order);
     end
+
+    // every low place whose choice after a wrap differs from the place two above it
+    cases = 0;
+    for (int low = 0; low < STALL_DEPTH - 2; low++)
+      if (low % 4 < 2)
+        grant_order_case(cases++ % 8, low);
+  endtask
+
+  // Read checks in every place of a slice wait on three pages: one on the
+  // place above low, one on low, and the rest on the third page. They are
+  // released in that order, each once the grants before it have left, so the
+  // second grant wraps to low alone while the places above it still wait.
+  task automatic grant_order_case(int slice, int low);
+    page_t       pages [3];
+    int          owner [STALL_DEPTH];
+    logic [15:0] tags [STALL_DEPTH];
+    bit          ready [];
+    int          places [$];
+    int          last;
+    int          expected;
+    int          quiet;
+    string       what;
+
+    what = $sformatf("grant order on slice %0d around place %0d", slice, low);
+    pages[0] = fresh_page(slice, rng.range(0, 63));
+    for (int p = 1; p < 3; p++)
+      pages[p] = fresh_page(slice, other_set(set_of(pages[p - 1])));
+    for (int p = 0; p < 3; p++) begin
+      hold(pages[p]);
+      send_line(p % 2, pages[p], 16'(rng.range(0, 65535)), rng.range(0, 63));
+    end
+    for (int p = 0; p < 3; p++)
+      wait_written(pages[p], 1, 200, what);
+
+    // every place is free, so the read checks take the places in their order
+    for (int i = 0; i < STALL_DEPTH; i++) begin
+      owner[i] = i == low + 1 ? 2 : i == low ? 1 : 0;
+      tags[i]  = fresh_tag();
+      send_tagged_check(pages[owner[i]], tags[i]);
+    end
+    quiet = 0;
+    while (rck_queue.size() > 0 || rck_offer_valid) begin
+      wait_cycles(1);
+      if (++quiet > 200) begin
+        fail($sformatf("%s: the slice did not take %0d read checks", what, STALL_DEPTH));
+        return;
+      end
+    end
+    wait_cycles(20);
+    foreach (tags[i])
+      expect_pending(tags[i], what);
+
+    last = -1;
+    for (int p = 2; p >= 0; p--) begin
+      release_hold(pages[p]);
+      for (int i = 0; i < STALL_DEPTH; i++)
+        if (owner[i] == p)
+          wait_granted(tags[i], 400, what);
+      for (int i = 0; i < STALL_DEPTH; i++)
+        if (owner[i] < p)
+          expect_pending(tags[i], what);
+
+      // places of the page in the order of their grants
+      places.delete();
+      for (int i = 0; i < STALL_DEPTH; i++)
+        if (owner[i] == p)
+          places.push_back(i);
+      places.sort() with (grant_cycle[tags[item]]);
+      ready = new[STALL_DEPTH];
+      foreach (places[k])
+        ready[places[k]] = 1;
+      foreach (places[k]) begin
+        if (last >= 0) begin
+          expected = model.next_grant_place(ready, last);
+          if (places[k] != expected)
+            fail($sformatf("%s: read check of place %0d granted after place %0d, expected place %0d", what,
+                           places[k], last, expected));
+        end
+        ready[places[k]] = 0;
+        last = places[k];
+      end
+    end
+    wait_idle(1000, what);
   endtask
 
   // Rejects hold the top's acknowledgement output and stale lines fill the
-  // slice's acknowledgement queue, so a stale line waits at the head of the
-  // slice's queue. Records take every other slot behind it and read checks
-  // every read-check place, the last arrivals being read checks. The number
-  // of acknowledgements that a slice holds is not specified, so the number
-  // of stale lines is swept around it.
-  task automatic deep_queue_case(int slice, int held);
+  // slice's acknowledgements, so the next stale lines wait at the head of the
+  // slice's queue. Records take every other slot behind them and read checks
+  // every read-check place, which fills the slice's queue to its last entry
+  // with read checks last.
+  task automatic deep_queue_case(int slice, int waiting);
     page_t       stale_page;
     page_t       pages [4];
     version_t    version;
     logic [15:0] tags [$];
     longint      start;
+    int          quiet;
 
     stale_page = fresh_page(slice, fresh_set(slice, 0, 63));
     version    = 16'(rng.range(0, 65535));
@@ -1804,14 +1938,22 @@ module wae_tb;
     ack_forced_low = 1;
     for (int i = 0; i < 3; i++)
       send(i % 2, outside_record());
-    for (int i = 0; i < held + 2; i++)
+    for (int i = 0; i < SLICE_ACKS + waiting; i++)
       send_line(i % 2, stale_page, version - 16'd1, i);
     wait_drained(200, "deep queue stale lines");
-    for (int i = 0; i < 30; i++)
+    for (int i = 0; i < 32 - waiting; i++)
       send_line(i % 2, pages[i % 4], version, i / 4);
     for (int i = 0; i < STALL_DEPTH; i++)
       tags.push_back(send_read_check(fresh_page(slice, rng.range(0, 63))));
-    wait_cycles(120);
+    quiet = 0;
+    while (rck_queue.size() > 0 || rck_offer_valid) begin
+      wait_cycles(1);
+      if (++quiet > 400) begin
+        fail($sformatf("deep queue: slice %0d did not take its records and read checks", slice));
+        break;
+      end
+    end
+    wait_cycles(20);
     if (model.written_count(pages[0]) + model.written_count(pages[1]) + model.written_count(pages[2])
         + model.written_count(pages[3]) != 0)
       fail($sformatf("deep queue: slice %0d wrote a record queued behind a stale line that waits for room", slice));
@@ -1821,9 +1963,9 @@ module wae_tb;
     foreach (tags[i])
       wait_granted(tags[i], 400, "deep queue");
     wait_idle(1000, "deep queue end");
-    if (acks_of(stale_page, CODE_STALE, start) != held + 2)
+    if (acks_of(stale_page, CODE_STALE, start) != SLICE_ACKS + waiting)
       fail($sformatf("deep queue: slice %0d sent %0d of %0d stale acknowledgements", slice,
-                     acks_of(stale_page, CODE_STALE, start), held + 2));
+                     acks_of(stale_page, CODE_STALE, start), SLICE_ACKS + waiting));
   endtask
 
   // five and more pages of one set with pending lines
@@ -1935,6 +2077,42 @@ module wae_tb;
     foreach (waiting[i])
       wait_granted(waiting[i], 200, "grant burst held page");
     wait_idle(1000, "grant burst end");
+  endtask
+
+  // Read checks of a page without an entry, each granted at its lookup,
+  // alternate with read checks of a held page, so that every place in turn
+  // grants one read check at once and then keeps one that waits. The slice
+  // must then still take the last granted one and pass a record.
+  task automatic place_reuse_case(int slice);
+    page_t       held;
+    page_t       passing;
+    logic [15:0] waiting [$];
+    logic [15:0] tag;
+    string       what;
+
+    what = $sformatf("place reuse on slice %0d", slice);
+    held = fresh_page(slice, rng.range(0, 63));
+    hold(held);
+    send_line(0, held, 16'(rng.range(0, 65535)), rng.range(0, 63));
+    wait_written(held, 1, 200, what);
+    for (int i = 0; i < STALL_DEPTH; i++) begin
+      tag = send_read_check(fresh_page(slice, other_set(set_of(held))));
+      wait_granted(tag, 100, what);
+      if (i < STALL_DEPTH - 1) begin
+        waiting.push_back(send_read_check(held));
+        wait_drained(100, what);
+        wait_cycles(8);
+      end
+    end
+    passing = fresh_page(slice, other_set(set_of(held)));
+    send_line(1, passing, 16'(rng.range(0, 65535)), 0);
+    wait_written(passing, 1, 200, $sformatf("%s, record behind %0d waiting read checks", what, STALL_DEPTH - 1));
+    foreach (waiting[i])
+      expect_pending(waiting[i], what);
+    release_hold(held);
+    foreach (waiting[i])
+      wait_granted(waiting[i], 400, what);
+    wait_idle(1000, what);
   endtask
 
   // Every read-check place of one slice waits on one of four pages. The slice
@@ -2563,10 +2741,10 @@ module wae_tb;
     case (test_name)
       "workload":         watchdog_ns = 20000.0;
       "random":           watchdog_ns = 30000.0;
-      "order":            watchdog_ns = 60000.0;
+      "order":            watchdog_ns = 80000.0;
       "ack_backpressure": watchdog_ns = 60000.0;
       "versions":         watchdog_ns = 40000.0;
-      "full_set":         watchdog_ns = 40000.0;
+      "full_set":         watchdog_ns = 60000.0;
       "test_mode":        watchdog_ns = 150000.0;
       default:            watchdog_ns = 25000.0;
     endcase
