@@ -85,3 +85,39 @@ R2-6  PLL control registers on the chains drop     high     In test mode the cor
       ``LOCK`` during shift, so the core is in              ``rst_n`` alone and ``EN`` and ``FBDIV``     scan capture simulation (not
       reset at capture                                      are held at 0                                yet built)
 ===== ============================================ ======== ============================================ ==============================
+
+Review of the closure changes
+-----------------------------
+
+Two changes of the top were reviewed before they were built, from the
+requirements and the plan alone: the power grid and bumps (A), and the balance
+of the clock groups with the fenced port registers (B).
+
+===== ============================================ ======== ============================================ ==============================
+Id    Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==============================
+R3-1  With slice pins at 239 ps and late groups    high     The slices are delayed only while their      ``make clock-tree``: sinks at
+      at 497 ps on the global routes, two delays            latest pin plus the routed offset of 70 ps   most 595 ps, slice pins at
+      before each column buffer put the slices'             stays under 300 ps and their deepest sink    most 300 ps
+      deepest sink at 613 ps once routed, over              under 595 ps, at the clock tree and at
+      595 ps, and their pins at 354 to 376 ps               global route
+R3-2  Group means moved by -89 to +60 ps from the  high     The groups are measured again on the         per-group reports at each
+      global routes to the routed layout, so a              extracted routes and the last misses are     stage; ``signoff`` clocks and
+      group late on the global routes may be                repaired there; the per-group reports at     slack; the remaining offset
+      early once routed, and hold repaired on the           each stage show the agreement, and what      is listed in the run record
+      global routes carries the same error                  remains stands in the pending list
+R3-3  The grid study puts two VDD pads 4.5 um from low      Corrected: one VDD pad comes within 4.5 um   bump list in the power report
+      the VDD_PLL pad; only one does, as in the             of it, as in the grid before
+      grid before, and pads stand at 19.48 + 50i
+===== ============================================ ======== ============================================ ==============================
+
+Checked without a fault: bump counts (72 VDD, 64 VSS) and that each pad
+feeds two straps of its rail; M9 at 4.0 um and M8 at 2.0 um every 6 um
+against the width and wide-metal spacing rules and the two-cut via minimum;
+M7 straps every 2.7 um against the width table and the room left for the
+clock branches; the fences of the port registers against the PLL keep-out and
+the forwarded clock buffers; the column delays, which move the strips' free
+groups with the slices. No bump pitch rule is given by the requirements or
+the kit, so the 25 um between the rails' pads was not checked. The tracks
+beside the PLL ring fall from about 1,990 to about 1,670 free against about
+1,550 crossing wires with the denser M7 straps, which global routing must show.

@@ -90,6 +90,7 @@ and M7 to M8, 0.114 um for M8 to M9), and the new strap spacings meet the
 1.0 um wide-metal rule of M8 and M9. Halving the M7 strap pitch takes about a
 third of the M7 tracks over the slices for supply, against a sixth today, and
 whether the top still routes clean was not tried. Pads of the two rails are
-now 25 um apart along a row (9 um between pads), and the ``VDD`` pads at
-(19.48, 175) and (19.48, 225) um come within 4.5 um of the ``VDD_PLL`` pad.
+now 25 um apart along a row (9 um between pads), and the ``VDD`` pad at
+(19.48, 175) um comes within 4.5 um of the ``VDD_PLL`` pad, as the pad at
+(24.48, 175) um does in the grid before.
 No bump pitch rule was checked.

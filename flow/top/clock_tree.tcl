@@ -315,7 +315,7 @@ set step 0.0
 set arrivals [group_arrivals $sink_group]
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set natural [list [slice_arrival] [tcl::mathfunc::min {*}[dict values $arrivals]] $latest]
-while {[slice_arrival] + [mean $internal] + $step / 2 < $latest && $slice_delays < $max_delay_buffers} {
+while {[slice_arrival] + [mean $internal] + $step / 2 < $latest && [slice_delay_allowed $internal]} {
   set before [slice_arrival]
   foreach column {0 1} {
     delay_before $column_driver($column)

@@ -59,9 +59,10 @@ global_route -start_incremental
 # as the insertion limit at the slices' deepest sinks allows, and every group
 # is then brought to the new target.
 proc balance_groups {only_late} {
-  global groups target delay_step max_delay_buffers added removed report_dir
+  global groups target delay_step max_delay_buffers added removed report_dir group_offset
   dict for {group spread} [group_spread $groups] {
-    set count [expr {int(round(($target - [lindex $spread 0]) / $delay_step))}]
+    set offset [expr {[dict exists $group_offset $group] ? [dict get $group_offset $group] : 0.0}]
+    set count [expr {int(round(($target + $offset - [lindex $spread 0]) / $delay_step))}]
     set driver [group_driver $group]
     if {!$only_late} {
       for {set i 0} {$i < min($count, $max_delay_buffers)} {incr i} {
@@ -81,12 +82,42 @@ proc balance_groups {only_late} {
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
+# Port registers are counted against the mean arrival of them all, with no
+# minimum delay outside. A group that mostly holds the registers behind input
+# ports is aimed a little before the target, so that their paths from the
+# pins need few hold buffers, and one that mostly holds those before output
+# ports a little after it, within the port skew limit.
+set inputs [get_ports -filter "direction == input" [lmap name $port_interfaces {string cat $name _*}]]
+set outputs [get_ports -filter "direction == output" [lmap name $port_interfaces {string cat $name _*}]]
+set port_side {}
+foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
+  dict set port_side [get_full_name $cell]/CLK input
+}
+foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] {
+  dict set port_side [get_full_name $cell]/CLK output
+}
+set group_offset {}
+set tally {}
+dict for {pin group} $groups {
+  dict incr tally "$group total"
+  if {[dict exists $port_side $pin]} {
+    dict incr tally "$group [dict get $port_side $pin]"
+  }
+}
+foreach group [lsort -unique [dict values $groups]] {
+  set total [dict get $tally "$group total"]
+  foreach {side sign} {input -1.0 output 1.0} {
+    if {[dict exists $tally "$group $side"] && 2 * [dict get $tally "$group $side"] >= $total} {
+      dict set group_offset $group [expr {$sign * $port_group_offset}]
+    }
+  }
+}
+
 balance_groups 1
 set means [lmap spread [dict values [group_spread $groups]] {lindex $spread 0}]
 set latest [lindex [lsort -real $means] [expr {int(0.95 * ([llength $means] - 1))}]]
 set slice_delays 0
-while {[slice_arrival] + [mean $internal] < $latest - $delay_step / 2 &&
-       [slice_arrival] + [lindex $internal 1] + $delay_step < $insertion_limit - $insertion_margin} {
+while {[slice_arrival] + [mean $internal] < $latest - $delay_step / 2 && [slice_delay_allowed $internal]} {
   foreach column {0 1} {
     delay_before [[ord::get_db_block] findInst clock_column_$column]
   }

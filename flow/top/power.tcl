@@ -18,17 +18,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core mesh
 # The mesh also runs over the pll, whose VSS pins it feeds from M9.
-set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+set m8_spacing [expr {$m8_pitch / 2.0 - $m8_width}]
+set m9_spacing [expr {$m9_pitch / 2.0 - $m9_width}]
 set strap_spacing [expr {$strap_pitch / 2.0 - $strap_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset 1.0 -extend_to_boundary -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset 3.4 -extend_to_boundary -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset 3.4 -extend_to_boundary -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
+  -pitch $m8_pitch -offset 3.4 -extend_to_boundary -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
+  -pitch $m9_pitch -offset 3.4 -extend_to_boundary -nets {VDD VSS}
 
 # Via arrays above M6 are given their cut pitch, since the generated ones break
 # the kit's cut spacing.
@@ -152,9 +153,10 @@ foreach inst [$block getInsts] {
 }
 
 # bumps
-# Each rail has a bump every 50 um on one of its own M9 straps, VSS offset by
-# half a pitch in both directions, and the pll rail one bump over the pll.
-# Each is written as a 16 um source for the drop analysis.
+# Both rails have their bumps on the same rows, VSS half a pitch east of VDD,
+# so that every slice row covers two bump rows of each rail. Each pad is centred
+# between two M9 straps of its rail and feeds both. The pll rail has one bump
+# over the pll. Each is written as a 16 um source for the drop analysis.
 set vdd_straps {}
 set vss_straps {}
 foreach net {VDD VSS} {
@@ -185,16 +187,15 @@ proc nearest {value candidates} {
 }
 
 set bumps {}
-foreach {net straps x_start y_start} [list \
-    VDD $vdd_straps [expr {$bump_pitch / 2.0}] [expr {$bump_pitch / 2.0}] \
-    VSS $vss_straps $bump_pitch $bump_pitch] {
+foreach {net straps origin} [list VDD $vdd_straps $vdd_bump_origin VSS $vss_straps $vss_bump_origin] {
+  lassign $origin x_start y_start
   for {set x $x_start} {$x < $die_width - $bump_pad / 2.0} {set x [expr {$x + $bump_pitch}]} {
-    set strap_x [nearest $x $straps]
+    set pad_x [expr {[nearest $x $straps] + $m9_pitch / 2.0}]
     for {set y $y_start} {$y < $die_height - $bump_pad / 2.0} {set y [expr {$y + $bump_pitch}]} {
-      if {abs($strap_x - $pll_bump_x) < $bump_pad && abs($y - $pll_bump_y) < $bump_pad} {
+      if {abs($pad_x - $pll_bump_x) < $bump_pad && abs($y - $pll_bump_y) < $bump_pad} {
         continue
       }
-      lappend bumps [list $net $strap_x $y]
+      lappend bumps [list $net $pad_x $y]
     }
   }
 }
@@ -240,8 +241,9 @@ foreach net {VDD VSS VDD_PLL} {
   puts $report [format "%-8s bumps %d" $net [llength [lsearch -all -index 0 $bumps $net]]]
 }
 puts $report [format "M7 straps %.3f um every %.1f um a rail" $strap_width $strap_pitch]
-puts $report [format "M8 M9 mesh %.3f um every %.1f um a rail" $mesh_width $mesh_pitch]
-puts $report [format "VDD_PLL straps %d of %.3f um" [llength $pll_straps] $mesh_width]
+puts $report [format "M8 mesh %.3f um every %.1f um a rail" $m8_width $m8_pitch]
+puts $report [format "M9 mesh %.3f um every %.1f um a rail" $m9_width $m9_pitch]
+puts $report [format "VDD_PLL straps %d of %.3f um" [llength $pll_straps] $m9_width]
 close $report
 
 write_db $build_dir/2_power.odb

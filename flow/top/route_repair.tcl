@@ -7,7 +7,11 @@ trunk_layers
 
 # The constraints are read once the wires are extracted, so that the port
 # budgets count from the mean arrival of the routed tree.
+set spef $report_dir/route_repair.spef
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $spef
+read_spef $spef
+file delete $spef
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FUNC)
 set before [corner_slacks]

@@ -29,21 +29,28 @@ set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 # top grid
 set strap_layer M7
 set strap_width 0.288
-set strap_pitch 5.4
-set mesh_width 2.0
-set mesh_pitch 10.0
+set strap_pitch 2.7
+set m8_width 2.0
+set m8_pitch 6.0
+set m9_width 4.0
+set m9_pitch 10.0
 set bump_pitch 50.0
 set bump_pad 16.0
+
+# Both rails' bumps share rows, VSS 25 um east of VDD. A pad stands between
+# two M9 straps of its rail, 5 um east of the strap nearest its grid point.
+set vdd_bump_origin {15.0 25.0}
+set vss_bump_origin {40.0 25.0}
 
 # placement
 set place_density 0.55
 
 # The first and last registers of each interface on clk_core are fenced in a
-# strip beside its pins, at half density, leaving room for the port buffers
-# between the strip and the edge.
+# strip beside its pins, at 40 % density, leaving room for the port buffers
+# and hold buffers between the strip and the edge.
 set port_interfaces {rec0 rec1 ack rck hb0 hb1}
-set port_region_gap 2.0
-set port_region_density 0.5
+set port_region_gap 4.0
+set port_region_density 0.4
 set port_region_min_width 3.0
 
 # clock tree
@@ -61,7 +68,7 @@ set delay_buffer BUFx4_ASAP7_75t_L
 set gate_master ICGx4_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set forward_spacing 135.0
+set forward_spacing 200.0
 set trunk_spacing 200.0
 set clock_pin_clearance 2.0
 set clock_wire_layer M5
@@ -70,11 +77,18 @@ set branch_layer M7
 set leaf_skew 30
 set max_delay_buffers 12
 
-# The slices may wait for late groups of the top only as far as their deepest
-# sinks stay under the specification's insertion limit, with a margin for the
-# routed wires.
+# The slices may wait for late groups of the top only as far as their pins and
+# deepest sinks stay under the specification's limits.
 set insertion_limit 595.0
-set insertion_margin 20.0
+set slice_pin_limit 300.0
+
+# Routed and extracted, the slices' clock pins came 59 to 80 ps later than the
+# placement and global-route estimates (run record Top closure).
+set clock_route_offset 70.0
+
+# groups of input port registers are aimed this much before the target and
+# those of output port registers this much after it, in ps
+set port_group_offset 30.0
 
 # delay of one delay buffer in a clock path at SS, as the balance at the
 # clock tree stage measures it
@@ -318,6 +332,20 @@ proc clock_tree_paths {lib slew} {
 
 proc slice_pins {} {
   return [lmap slice [get_cells -filter "ref_name == wae_slice" *] {get_pins [get_full_name $slice]/clk}]
+}
+
+proc latest_slice_pin {} {
+  worst_slack -max
+  return [tcl::mathfunc::max {*}[lmap pin [slice_pins] {late_arrival $pin}]]
+}
+
+# The slices may be delayed one more step only while their latest pin, and
+# their deepest sink behind it, stay under the specification's limits once the
+# routed wires add what they added in the last runs.
+proc slice_delay_allowed {internal} {
+  global delay_step clock_route_offset slice_pin_limit insertion_limit
+  set pin [expr {[latest_slice_pin] + $clock_route_offset + $delay_step}]
+  return [expr {$pin <= $slice_pin_limit && $pin + [lindex $internal 1] <= $insertion_limit}]
 }
 
 proc slice_arrival {} {
