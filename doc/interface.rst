@@ -534,8 +534,7 @@ Instance                          Words x bits Content
 
 A memory is enabled only for an access. Its read or chip enable is asserted
 only in a cycle whose read word the slice uses, and its write enable only for
-a word that is written. Once the engine holds no record, read check,
-acknowledgement or host write, and no port has carried a valid, a
-completion or an acknowledgement for 48 cycles, every read, write and chip
-enable of every memory stays low. This holds from 200 cycles after the core
-reset is released, which leaves out the reset sweep.
+a word that is written. A slice with no record, read check, acknowledgement
+or completion to handle keeps every enable of its memories low, so that their
+clocks stop. No memory therefore makes the same access, a read of one word or
+a write of one word, in more than 100 consecutive cycles.

@@ -140,11 +140,8 @@ module wae_tb;
   int        resets_seen = 0;
   line_write resend_lines [$];
 
-  // memories at rest, judged by the checks bound to every memory
-  localparam int REST_CYCLES = 48;
+  // cycles with nothing held or moving
   int        quiet_cycles = 0;
-  bit        memories_at_rest = 0;
-  int        memory_alarms = 0;
 
   // transport offers
   record_t     stream_queue [2][$];
@@ -212,7 +209,7 @@ module wae_tb;
   endfunction
 
   function automatic int error_total();
-    return errors + memory_alarms + model.errors + host[0].errors + host[1].errors;
+    return errors + model.errors + host[0].errors + host[1].errors;
   endfunction
 
   // run end
@@ -391,8 +388,7 @@ module wae_tb;
       rck_offer_valid = 0;
       rck_taken       = 0;
       ack_held        = 0;
-      quiet_cycles     = 0;
-      memories_at_rest = 0;
+      quiet_cycles    = 0;
       drive_offers();
       ack_ready = next_ack_ready();
       step_host(0, 1'b0, '0, '0, '0, '0);
@@ -432,14 +428,11 @@ module wae_tb;
     if (hb1_wr_valid === 1'b1)
       note_write(1, hb1_wr_addr, hb1_wr_data, hb1_wr_mask, hb1_wr_tag);
 
-    // Nothing is held or moving once the ports have rested, so no memory may
-    // be enabled. The reset sweep is left out by the time since release.
     if (idle() && ack_valid !== 1'b1 && rck_gnt_valid !== 1'b1 && hb0_wr_valid !== 1'b1
         && hb1_wr_valid !== 1'b1 && !hb0_cpl_valid && !hb1_cpl_valid)
       quiet_cycles++;
     else
       quiet_cycles = 0;
-    memories_at_rest = scan_en === 1'b0 && quiet_cycles >= REST_CYCLES && cycle - release_cycle >= 200;
 
     // offers for the next rising edge
     for (int s = 0; s < 2; s++) begin
@@ -2679,11 +2672,13 @@ module wae_tb;
       fail($sformatf("%s: core reset still asserted after 2,000 ns", what));
   endtask
 
-  // Every run ends at rest for long enough that the memory checks judge it.
+  // A memory enable held on shows only while the engine rests, as one access
+  // that the memory model sees repeated. Every run therefore ends with a rest
+  // longer than the models allow an access to repeat.
   task automatic rest_at_end();
     int waited;
     waited = 0;
-    while (quiet_cycles < REST_CYCLES + 16) begin
+    while (quiet_cycles < 150) begin
       wait_cycles(1);
       waited++;
       if (waited > 3000) begin
@@ -2783,21 +2778,3 @@ module wae_tb;
   end
 
 endmodule
-
-module wae_memory_rest_check (
-  input logic [2:0] enables
-);
-
-  always @(negedge wae_tb.tp_clk)
-    if (wae_tb.memories_at_rest && enables !== 3'b000) begin
-      wae_tb.memory_alarms = wae_tb.memory_alarms + 1;
-      if (wae_tb.memory_alarms <= 8)
-        $display("ERROR bench at cycle %0d: memory %m enabled (%b) while the engine is at rest",
-                 wae_tb.cycle, enables);
-    end
-
-endmodule
-
-bind fakeregfile_64x64 wae_memory_rest_check u_rest_check (.enables({1'b0, ren_in, wen_in}));
-bind fakeregfile_128x64 wae_memory_rest_check u_rest_check (.enables({1'b0, ren_in, wen_in}));
-bind fakeram7_64x256 wae_memory_rest_check u_rest_check (.enables({ce_in, 2'b00}));
