@@ -213,9 +213,14 @@ tree on, the clock tree's cells are held in place, so that no later
 legalization moves a clock sink and its wires.
 
 The first and last flip-flops of each interface on ``clk_core`` are fenced
-before placement in a strip beside that interface's pins, at half density and
-2 um in from the edge. Their paths through the ports stay short, and the
-trees of their groups stay tight enough for the port skew limit. The nine
+before placement in a strip beside that interface's pins, at 40% density and
+4 um in from the edge, which leaves room for the port and hold buffers. Their
+paths through the ports stay short, and the trees of their groups stay tight
+enough for the port skew limit. Port budgets count from the mean arrival at
+the port registers with no minimum delay outside, so on the global routes a
+group that mostly holds input port registers is aimed 30 ps before the target
+and one that mostly holds output port registers 30 ps after it. The inputs
+then need few hold buffers, and both stay within the 50 ps port skew. The nine
 flip-flops of ``ref_clk`` get one buffer among them, which the tree builder
 would not give a clock of that size.
 
@@ -336,7 +341,14 @@ Power
 
 The top's grid is M8 east-west and M9 north-south, fed from bumps on a 50 um
 grid for each rail, each bump modelled as source points under a 16 um pad. M7
-straps go down to the slices' M6 straps and to the strips' rails. The PLL's
+straps go down to the slices' M6 straps and to the strips' rails. Both rails'
+bumps share the rows at y = 25 + 50j um, ``VSS`` 25 um east of ``VDD``, so
+that each slice row lies under two bump rows of each rail, and each pad
+stands between two M9 straps of its rail and feeds both. M9 straps are 4 um
+wide every 10 um a rail and M8 straps 2 um (the widest M8) every 6 um a rail.
+M7 straps of 0.288 um stand every 5.4 um a rail over the strips and every
+2.7 um over the slices, where the slices' current enters; beside the PLL ring
+the strip keeps its tracks for signals (run record Top IR drop). The PLL's
 ``VDD_PLL`` has its own bump and straps over the PLL. Static drop is shared out
 as 2% at the top and 1% in a slice for ``VDD`` and ``VSS``, and 2% for
 ``VDD_PLL`` at the PLL pins, taking 1.5 mW for each memory and 4 mW for the

@@ -39,8 +39,15 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices, joined from the M7 straps to their M6 pins
+# Over the slices the M7 straps stand twice as dense as in the strips, where
+# the tracks beside the pll ring are needed for signals. They take the place
+# of the core straps there.
 define_pdn_grid -macro -name slices -cells {^wae_slice$} -voltage_domains CORE
+add_pdn_stripe -grid slices -layer $strap_layer -width $strap_width \
+  -spacing [expr {$strap_pitch / 4.0 - $strap_width}] -pitch [expr {$strap_pitch / 2.0}] -offset 1.0 \
+  -nets {VDD VSS}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 define_pdn_grid -macro -name pll -instances {^u_pll$} -voltage_domains CORE
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch {0.114 0.114}

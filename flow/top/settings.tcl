@@ -29,7 +29,7 @@ set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 # top grid
 set strap_layer M7
 set strap_width 0.288
-set strap_pitch 2.7
+set strap_pitch 5.4
 set m8_width 2.0
 set m8_pitch 6.0
 set m9_width 4.0
@@ -112,7 +112,7 @@ set hold_margin 10
 set hold_buffer_percent 50
 
 # repair on the extracted routes
-set route_repair_rounds 2
+set route_repair_rounds 3
 set route_setup_margin 10
 
 # routing
