@@ -58,7 +58,8 @@ pdngen
 # The M9 straps of VDD that cross the pll are cut at its edges, and their middle
 # pieces go to VDD_PLL, which then reaches the pll's M8 pins by a second pass.
 # A macro grid with straps of its own would cut the mesh away over the pll and
-# leave its VSS pins cut off.
+# leave its VSS pins cut off. The pieces keep 2 um apart, since the 4 um straps
+# want the wide-metal spacing of M9 at their cut ends.
 set pll [$block findInst u_pll]
 set pll_box [$pll getBBox]
 set tech [[ord::get_db] getTech]
@@ -66,7 +67,7 @@ set m9 [$tech findLayer M9]
 set vdd_net [$block findNet VDD]
 set pll_net [$block findNet VDD_PLL]
 set pll_wire [odb::dbSWire_create $pll_net ROUTED]
-set margin [dbu 0.5]
+set margin [dbu 1.0]
 set pieces 0
 foreach swire [$vdd_net getSWires] {
   foreach sbox [$swire getWires] {
