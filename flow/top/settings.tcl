@@ -53,6 +53,10 @@ set port_region_gap 4.0
 set port_region_density 0.4
 set port_region_min_width 3.0
 
+# the core reset synchronizer stands within this many um of the die's middle
+set core_reset_sync {u_clock_reset[./]u_core_reset_sync[./]}
+set reset_sync_reach 3.0
+
 # clock tree
 # The hand-built paths run on SLVT buffers, the strips' trees on LVT, as the
 # slices' do. Clock wires are estimated as M5, because the platform's default
