@@ -14,6 +14,45 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+# core reset synchronizer near the middle of the die
+# Its output resets the ready, credit and valid ports of both edges. Placed by
+# the host edge it missed setup to the transport's ports by 98 ps, so its
+# flip-flops are moved into the channel above the lowest row of slices, beside
+# the middle channel, which like the trunk's channel holds no cells, and the
+# legalizer then finds their sites there.
+set slice_xs {}
+set slice_ys {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "wae_slice"} {
+    lappend slice_xs [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]
+    lappend slice_ys [microns [[$inst getBBox] yMin]] [microns [[$inst getBBox] yMax]]
+  }
+}
+set slice_xs [lsort -real -unique $slice_xs]
+set slice_ys [lsort -real -unique $slice_ys]
+set reset_x [expr {[lindex $slice_xs 1] - $reset_sync_clearance}]
+set reset_y [expr {([lindex $slice_ys 1] + [lindex $slice_ys 2]) / 2.0}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[regexp "^$core_reset_sync" [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+    $inst setLocation [dbu [expr {$reset_x - 2.0 * $moved}]] [dbu $reset_y]
+    incr moved
+  }
+}
+if {$moved == 0} {
+  stop_flow "no instance matches $core_reset_sync"
+}
+
+# They are legalized and held at once, since the repairs would pull the
+# driver of the reset tree back towards the host edge.
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp "^$core_reset_sync" [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    puts [format "reset synchronizer: %s at %.2f %.2f um" [$inst getName] {*}[lmap value [$inst getLocation] {microns $value}]]
+  }
+}
+
 run_hook before_repair
 estimate_parasitics -placement
 

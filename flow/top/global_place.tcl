@@ -10,6 +10,7 @@ run_hook before_placement
 # The first and last registers of each clock-core interface are fenced into a
 # strip beside its pins, so that the paths through the ports stay short and
 # the trees of their clock groups stay tight enough for the port skew limit.
+# The core reset synchronizer, which serves every edge, stays out.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set fenced 0
@@ -26,7 +27,7 @@ foreach interface $port_interfaces {
   }
   foreach cell $ends {
     set name [get_full_name $cell]
-    if {$name eq "" || [get_property $cell is_macro]} {
+    if {$name eq "" || [get_property $cell is_macro] || [regexp "^$core_reset_sync" $name]} {
       continue
     }
     if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
@@ -74,35 +75,6 @@ foreach interface $port_interfaces {
   incr fenced [llength $insts]
   puts [format "ports %-5s %4d registers in %.1f x %.1f um on the %s edge" $interface [llength $insts] \
     [expr {$x1 - $x0}] [expr {$y1 - $y0}] $edge]
-}
-
-# core reset synchronizer at the middle of the die
-# Its output resets the ready, credit and valid ports of both edges. Placed by
-# the host edge it missed setup to the transport's ports by 98 ps, so it is
-# fenced where the channels between the slices cross.
-set slice_xs {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "wae_slice"} {
-    lappend slice_xs [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]
-  }
-}
-set slice_xs [lsort -real -unique $slice_xs]
-set centre_x [expr {([lindex $slice_xs 1] + [lindex $slice_xs 2]) / 2.0}]
-set centre_y [expr {([microns [$die yMin]] + [microns [$die yMax]]) / 2.0}]
-set region [odb::dbRegion_create $block reset_sync]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [dbu [expr {$centre_x - $reset_sync_reach}]] [dbu [expr {$centre_y - $reset_sync_reach}]] \
-  [dbu [expr {$centre_x + $reset_sync_reach}]] [dbu [expr {$centre_y + $reset_sync_reach}]]
-set group [odb::dbGroup_create $region reset_sync]
-set count 0
-foreach inst [$block getInsts] {
-  if {[regexp "^$core_reset_sync" [$inst getName]]} {
-    $group addInst $inst
-    incr count
-  }
-}
-if {$count == 0} {
-  stop_flow "no instance matches $core_reset_sync"
 }
 
 global_placement -timing_driven -routability_driven -density $place_density

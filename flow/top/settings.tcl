@@ -53,9 +53,9 @@ set port_region_gap 4.0
 set port_region_density 0.4
 set port_region_min_width 3.0
 
-# the core reset synchronizer stands within this many um of the die's middle
+# the core reset synchronizer stands this many um west of the middle channel
 set core_reset_sync {u_clock_reset[./]u_core_reset_sync[./]}
-set reset_sync_reach 3.0
+set reset_sync_clearance 6.0
 
 # clock tree
 # The hand-built paths run on SLVT buffers, the strips' trees on LVT, as the
