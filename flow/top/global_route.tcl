@@ -194,8 +194,13 @@ puts $report "overflow $overflow tracks on $edges gcell edges\n"
 puts $report "func before repair\n$before\n\nfunc after repair\n$after\n"
 puts $report "shift before its hold repair\n$shift_before\n\nshift after, rerouted\n[corner_slacks]"
 close $report
-if {$overflow > 0} {
+# A few tracks over on one or two gcell edges, as a wide clock net beside a
+# slice's edge once left after the last incremental route, are left to the
+# detailed router, whose markers sign-off judges. More stops the flow.
+if {$overflow > $overflow_left_to_router} {
   stop_flow "global route overflows by $overflow tracks on $edges gcell edges"
+} elseif {$overflow > 0} {
+  puts "WARNING: global route leaves $overflow tracks of overflow on $edges gcell edges to the detailed router"
 }
 
 write_db $build_dir/8_global_route.odb

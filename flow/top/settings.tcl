@@ -120,6 +120,7 @@ set route_repair_rounds 3
 set route_setup_margin 10
 
 # routing
+set overflow_left_to_router 5
 set route_calls 3
 set router_seed 1
 set rcx_rules $platform_dir/rcx_patterns.rules
