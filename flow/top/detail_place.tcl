@@ -53,6 +53,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a buffer on every data port
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 run_hook before_repair
 estimate_parasitics -placement
 

@@ -44,6 +44,7 @@ set vss_bump_origin {40.0 25.0}
 
 # placement
 set place_density 0.55
+set port_buffer BUFx4_ASAP7_75t_R
 
 # The first and last registers of each interface on clk_core are fenced in a
 # strip beside its pins, at 40 % density, leaving room for the port buffers
@@ -112,6 +113,7 @@ set branch_wire_spacing 0.072
 # derates on their unshared parts take most of the hold time of a scan path,
 # so hold repair is let add buffers up to half the cell count.
 set setup_margin 20
+set slew_margin 20
 set hold_margin 10
 set hold_buffer_percent 50
 
