@@ -21,6 +21,11 @@ slice_backend           see log slice     routed    +20.8     0         +11.0 FF
 top_backend             1fc0464 top       global    -84.6     -1,263    +10.1 FF 0     n/a        estimate
 top_backend             1fc0464 top       routed    -277.1    -35,131   -63.1 FF 0     0          122,942 cells
 top_backend (flat)      1fc0464 both      routed    -312.9    -44,716   -63.1 FF 0     0          309,078 cells
+top_closure run 3       0aad59b top       global    -61.1     -2,396    +10.2 FF 0     n/a        estimate
+top_closure run 3       0aad59b top       routed    -322.2    -127,392  +3.3 FF  0     0          130,128 cells
+top_closure run 5       565a9c9 top       routed    -63.4     -1,764    +4.3 FF  0     0          91,740 cells
+top_closure run 7       d8c0267 top       global    +5.5      0         +10.2 FF 0     n/a        estimate
+top_closure run 7       d8c0267 top       routed    -98.5     -2,829    +2.3 FF  0     2          99,636 cells
 ======================= ======= ========= ========= ========= ========= ======== ===== ========== ===================
 
 The slice_backend row is the sign-off command's own figure on the routed,
@@ -32,4 +37,6 @@ top 650 ps of each slice port path, so they cover the top's own paths only.
 
 The top_backend rows are the flow's own figures on the routed top, timed by
 the slices' views, and the own flat timing of both levels with each slice's
-parasitics (SS setup, FF hold).
+parasitics (SS setup, FF hold). The top_closure rows are the flow's own
+figures of the runs in that record, after the repair on the extracted routes
+(run 5 with the group aims that went in at 07608b4).
