@@ -217,10 +217,11 @@ before placement in a strip beside that interface's pins, at 40% density and
 4 um in from the edge, which leaves room for the port and hold buffers. Their
 paths through the ports stay short, and the trees of their groups stay tight
 enough for the port skew limit. Port budgets count from the mean arrival at
-the port registers with no minimum delay outside, so on the global routes a
-group that mostly holds input port registers is aimed 30 ps before the target
-and one that mostly holds output port registers 30 ps after it. The inputs
-then need few hold buffers, and both stay within the 50 ps port skew. The nine
+the port registers with no minimum delay outside. The flow can aim a group
+that mostly holds input port registers before the target and one that mostly
+holds output port registers after it, so that the inputs need fewer hold
+buffers; at 30 ps either way the host groups, already late from the trunk's
+routed delay, came 86 ps from the mean, so the aim is 0. The nine
 flip-flops of ``ref_clk`` get one buffer among them, which the tree builder
 would not give a clock of that size.
 

@@ -146,11 +146,11 @@ read_sdc $::env(TOP_SDC_FUNC)
 set before [corner_slacks]
 
 # repair on the global routes
-# The long nets get their slews and loads repaired again on the routes, with a
-# margin, since the routed layout read 34 pins over the slew limit without it.
+# Slews and loads were repaired after the tree. Another pass here, with a
+# margin, put its buffers beside the PLL ring, where the router then left 52
+# markers.
 global_route -start_incremental
 run_hook before_repair
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

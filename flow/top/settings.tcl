@@ -92,8 +92,10 @@ set slice_pin_limit 300.0
 set clock_route_offset 70.0
 
 # groups of input port registers are aimed this much before the target and
-# those of output port registers this much after it, in ps
-set port_group_offset 30.0
+# those of output port registers this much after it, in ps. At 30 ps the host
+# groups, which the trunk's routed delay makes late already, came 86 ps from
+# the mean (run 7 of the run record Top closure), so they aim at the target.
+set port_group_offset 0.0
 
 # delay of one delay buffer in a clock path at SS, as the balance at the
 # clock tree stage measures it
@@ -113,7 +115,6 @@ set branch_wire_spacing 0.072
 # derates on their unshared parts take most of the hold time of a scan path,
 # so hold repair is let add buffers up to half the cell count.
 set setup_margin 20
-set slew_margin 20
 set hold_margin 10
 set hold_buffer_percent 50
 
