@@ -43,14 +43,37 @@ if {$moved == 0} {
   stop_flow "no instance matches $core_reset_sync"
 }
 
+# core clock mux beside the pll's output
+# With port buffers in, placement once put the mux north of the keep-out, and
+# the pll's output and the trunk's root then took 75 ps more, so the mux and
+# its select inverter stand east of the keep-out, level with CLKOUT.
+set pll [$block findInst u_pll]
+set clock_out [[$pll findITerm CLKOUT] getBBox]
+set mux_x [expr {[microns [[$pll getBBox] xMax]] + $pll_keepout + $clock_pin_clearance}]
+set mux_y [microns [expr {([$clock_out yMin] + [$clock_out yMax]) / 2}]]
+set mux_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp "^[string map {{u_mux} {u_(mux|select_inv)}} $clock_mux]\$" [$inst getName]]} {
+    $inst setLocation [dbu [expr {$mux_x + 1.0 * [llength $mux_cells]}]] [dbu $mux_y]
+    lappend mux_cells $inst
+  }
+}
+if {[llength $mux_cells] != 2} {
+  stop_flow "the core clock mux and its select inverter match [llength $mux_cells] instances"
+}
+
 # They are legalized and held at once, since the repairs would pull the
-# driver of the reset tree back towards the host edge.
+# driver of the reset tree back towards the host edge, and the mux away.
 detailed_placement
 foreach inst [$block getInsts] {
   if {[regexp "^$core_reset_sync" [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus FIRM
     puts [format "reset synchronizer: %s at %.2f %.2f um" [$inst getName] {*}[lmap value [$inst getLocation] {microns $value}]]
   }
+}
+foreach inst $mux_cells {
+  $inst setPlacementStatus FIRM
+  puts [format "clock mux: %s at %.2f %.2f um" [$inst getName] {*}[lmap value [$inst getLocation] {microns $value}]]
 }
 
 # a buffer on every data port
