@@ -1,5 +1,5 @@
 name,figure,value
-wae_slice,bench_cycles,4761
+wae_slice,bench_cycles,4896
 wae_slice,bench_lines_per_kcycle,1999
 wae_slice,bench_read_check_cycles,6
 wae_slice,bench_window_end_ns,4877
@@ -12,7 +12,7 @@ wae_slice,exceptions,6
 wae_slice,hold_slack_ns,0.010975
 wae_slice,max_delays_ns,0.35
 wae_slice,period_ns,1
-wae_slice,power_mw,38.8967
+wae_slice,power_mw,38.2851
 wae_slice,setup_slack_ns,0.020844
 wae_slice,synth_cells,16653
 wae_slice,timed_endpoints,26034

@@ -77,6 +77,14 @@ Run Commit    What the reports showed                               Fix
               and VDD_PLL at the PLL's cut straps
 8   a28c6bf   global route left 3 tracks over on one gcell edge,  up to five tracks are left to the router
               a wide clock net beside a slice's west edge
+9   dfe475f   with port buffers and a second slew repair on the    no second slew repair; port groups aim at the
+              global routes, the router left 52 markers beside     target
+              the PLL ring (35 shorts), and extraction refused
+              the shorts (RCX-0577)
+10  17ecd40   routed clean, but with port buffers in, placement    mux and select inverter placed east of the
+              put the core clock mux north of the keep-out: the    keep-out level with CLKOUT and held
+              mux took 75 ps (132 ps slew), ``tp_clk`` 187.7 ps,
+              setup -326.7 ps SS
 === ========= ===================================================== =====================================================
 
 Estimated against routed clock arrivals
