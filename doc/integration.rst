@@ -11,10 +11,8 @@ Crevasse-WAE design plan. These notes give what the chip needs to place, power,
 clock and time the block.
 
 The design is not signed off, and its open items are listed at the end.
-Figures marked * depend on the release run. They stand as given in the run
-records named with them, most of them from the routed layout of the run record
-Top back end (commit 1fc0464), and will be replaced by those of the release
-run.
+Figures marked * are those of the release run of release 1.0 (commit
+fb8c863, run record Release 1.0).
 
 Outline and pins
 ----------------
@@ -66,22 +64,22 @@ Clock        Source                 Period   Insertion from ``CLKOUT``  Use
                                                                         registers
 ``scan_clk`` input port             10 ns                               every flip-flop while
                                                                         ``test_mode`` is 1
-``tp_clk``   output, ``clk_core``   1.000 ns 93.3 ps at the port*       transport, west
-``hb_clk``   output, ``clk_core``   1.000 ns 234.5 ps at the port*      host bridge, east
+``tp_clk``   output, ``clk_core``   1.000 ns 91.7 ps at the port*       transport, west
+``hb_clk``   output, ``clk_core``   1.000 ns 237.0 ps at the port*      host bridge, east
 ============ ====================== ======== ========================== ==========================
 
 Budgets at the ports count from the mean arrival of ``clk_core`` at the block's
 registers, so the transport's and the host bridge's trees must balance their
-registers to that mean. At the slow corner the mean arrival is 449.6 ps*
-after ``CLKOUT`` (sign-off run in the run record Top back end), and every port
-register must lie within 50 ps of it. A neighbour therefore inserts about
-356 ps* from the ``tp_clk`` pin, or about 215 ps* from the ``hb_clk`` pin, to
+registers to that mean. At the slow corner the mean arrival is 429.5 ps*
+after ``CLKOUT`` (``wae_top_ss_clock.txt`` of the release views), and every
+port register must lie within 50 ps of it. A neighbour therefore inserts about
+338 ps* from the ``tp_clk`` pin, or about 193 ps* from the ``hb_clk`` pin, to
 its registers. ``make views`` writes the figures of the built layout at each
 corner into ``wae_top_CORNER_clock.txt``.
 
-The tree of ``clk_core`` reaches any sink at most 556.9 ps* after ``CLKOUT``
-against the limit of 595 ps. The slices' clock pins see it 298.4 to 319.5 ps*
-after ``CLKOUT``, and their own trees add 235.3 to 237.4 ps*. In the functional
+The tree of ``clk_core`` reaches any sink at most 546.0 ps* after ``CLKOUT``
+against the limit of 595 ps. The slices' clock pins see it 297.9 to 308.4 ps*
+after ``CLKOUT``, and their own trees add 236.7 to 238.6 ps*. In the functional
 mode ``test_mode`` and ``scan_en`` must be 0.
 
 Port budgets
@@ -189,9 +187,9 @@ the slow corner.
 ============================== ========= ==================================
 Share                          Limit     Measured
 ============================== ========= ==================================
-``wae_top``, VDD and VSS       2%        3.06% VDD, 4.03% VSS* (open)
-``wae_slice``, VDD and VSS     1%        0.92%*
-``VDD_PLL`` at the PLL pins    2%        no separate figure recorded
+``wae_top``, VDD and VSS       2%        1.75% VDD, 1.61% VSS*
+``wae_slice``, VDD and VSS     1%        0.91%*
+``VDD_PLL`` at the PLL pins    2%        0.49%*
 ============================== ========= ==================================
 
 The slice's figure is that of its sign-off run (run record Slice back end),
@@ -252,7 +250,7 @@ left out, and no chain ends on a synchronizer's first stage.
 ============= ======= ==============================
 Chains        Count   Length (flip-flops)
 ============= ======= ==============================
-top           16      1,047 and 1,048*
+top           16      1,046 and 1,047*
 each slice    4       1,473, 1,473, 1,473 and 1,474*
 ============= ======= ==============================
 
@@ -319,32 +317,34 @@ Accuracy of the views
 ``make views-compare`` times the top's SS view in a wrapper with the
 functional budgets, each port delay taken from the reference register's
 arrival in the flat timing, and sets the port slacks beside those of flat
-timing of both levels. On the layout of the run record Top back end the
-inputs agreed within 3 ps on most ports and within 26 ps on every port. The
-outputs read 23 to 27 ps worse in the view, 33 ps at the hold of the host
-write valids and 52 ps on ``scan_out``. Flat timing credits the part of the
+timing of both levels. On the release layout the inputs agree within 1.5 ps
+at setup and 1.7 ps at hold (4.2 ps on the PLL's control inputs), and the
+outputs read 22 to 36 ps worse in the view, 46 ps at the setup of
+``scan_out``*. Flat timing credits the part of the
 tree that a port register shares with the reference register (24.4 ps at SS
 on ``ack_valid``), which a view can't see, so the view is pessimistic at the
 outputs by about that much.
 
 ``make budgets`` holds each slice port to the 650 ps that the slice leaves
 outside for setup and the 0 ps for hold, worst of the eight slices, with the
-flat slack at the pin beside it. On the same layout it found four ports over
-their budget.
+flat slack at the pin beside it. On the release layout 14 of 26 ports take more
+than their budget at SS and three at FF; the worst are below.
 
-================ ======== ========= ========== ======================= ==========
-Slice port       Corner   Budget    Outside    Worst pin               Flat slack
-================ ======== ========= ========== ======================= ==========
-``ack_data``     SS       650 ps    667.4 ps*  ``u_slice_7``, bit 54   +111.1 ps*
-``rec_data``     FF       0 ps      -45.1 ps*  ``u_slice_3``, bit 75   -43.1 ps*
-``rec_side``     FF       0 ps      -44.8 ps*  ``u_slice_2``, bit 10   -50.9 ps*
-``rec_mask``     FF       0 ps      -25.3 ps*  ``u_slice_3``, bit 13   -22.5 ps*
-================ ======== ========= ========== ======================= ==========
+================ ======== ========= ========== =========================== ==========
+Slice port       Corner   Budget    Outside    Worst pin                   Flat slack
+================ ======== ========= ========== =========================== ==========
+``ack_data``     SS       650 ps    1,036.6 ps ``u_slice_7/ack_data[21]``  -283.8 ps*
+``ack_valid``    SS       650 ps    940.6 ps   ``u_slice_6/ack_valid``     -230.6 ps*
+``rec_data``     SS       650 ps    857.8 ps   ``u_slice_7/rec_data[61]``  -177.3 ps*
+``rec_mask``     SS       650 ps    846.9 ps   ``u_slice_4/rec_mask[11]``  -146.6 ps*
+``ack_take``     SS       650 ps    841.5 ps   ``u_slice_7/ack_take``      -121.5 ps*
+``rec_side``     FF       0 ps      -10.0 ps   ``u_slice_1/rec_side[8]``   +10.3 ps*
+``rec_data``     FF       0 ps      -7.7 ps    ``u_slice_1/rec_data[80]``  +10.0 ps*
+================ ======== ========= ========== =========================== ==========
 
-The record links reach the slices at FF earlier than the slices' own mean
-clock arrival, so hold inside the slices fails there. The acknowledgement data
-takes more than its share at SS, which the slice's faster inside still
-covers.
+The slices far from the west edge send acknowledgements to, and take records
+from, registers fenced beside the transport's pins, so their wires take more
+than the 650 ps share. The budgets stand as planned and the misses are open.
 
 Open items
 ----------
@@ -352,19 +352,17 @@ Open items
 =========================================== ========================== ==========
 Item                                        Figure                     Limit
 =========================================== ========================== ==========
-setup at SS, top (sign-off)                 -275.2 ps*                 0
-hold at FF, top (sign-off)                  -64.8 ps*                  0
-setup at SS, hold at FF, flat               -312.9 ps, -63.1 ps*       0
-``hb_clk`` insertion from ``CLKOUT``        234.5 ps*                  150 ps
-skew over every sink, flat                  133.8 ps*                  100 ps
-slices' clock pins from ``CLKOUT``          six, up to 319.5 ps*       300 ps
-port registers from the mean                72 ps*, 275 of 2,824       50 ps
-``ref_clk`` register clock slew at TT       99 ps*                     60 ps
-static drop, top                            3.06% VDD, 4.03% VSS*      2%
-slice port budgets                          four ports over*           none
-slice mutant score                          83.3%                      85%
+setup at SS, top (sign-off)                 -262.9 ps*                 0
+hold at FF in shift, top (sign-off)         -11.7 ps*                  0
+setup at SS, hold at FF, flat               -283.8 ps, -1.6 ps*        0
+``hb_clk`` insertion from ``CLKOUT``        237.0 ps*                  150 ps
+skew over every sink, flat                  158.5 ps*                  100 ps
+slices' clock pins from ``CLKOUT``          six, up to 308.4 ps*       300 ps
+port registers from the mean                62.4 ps*, 538 of 2,819               50 ps
+slew at SS, top                             two pins, up to 787 ps*    320 ps
+unlisted crossing to ``scan_out[15]``       one*                       none
+slice port budgets                          14 at SS, 3 at FF*         none
 =========================================== ========================== ==========
 
 Each miss of the top stands with its cause in the sign-off pending list and
-in the run record Top back end. The slice budget misses come from
-``make budgets`` on that layout.
+in the run records Top closure and Release 1.0. The slice is signed off.

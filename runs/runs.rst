@@ -26,6 +26,8 @@ top_closure run 3       0aad59b top       routed    -322.2    -127,392  +3.3 FF 
 top_closure run 5       565a9c9 top       routed    -63.4     -1,764    +4.3 FF  0     0          91,740 cells
 top_closure run 7       d8c0267 top       global    +5.5      0         +10.2 FF 0     n/a        estimate
 top_closure run 7       d8c0267 top       routed    -98.5     -2,829    +2.3 FF  0     2          99,636 cells
+release_1_0             fb8c863 top       routed    -262.9    -24,400   -11.7 FF 0     0          102,752 cells
+release_1_0             fb8c863 slice     routed    +20.8     0         +11.0 FF 0     0          23,267 cells
 ======================= ======= ========= ========= ========= ========= ======== ===== ========== ===================
 
 The slice_backend row is the sign-off command's own figure on the routed,
@@ -39,4 +41,6 @@ The top_backend rows are the flow's own figures on the routed top, timed by
 the slices' views, and the own flat timing of both levels with each slice's
 parasitics (SS setup, FF hold). The top_closure rows are the flow's own
 figures of the runs in that record, after the repair on the extracted routes
-(run 5 with the group aims that went in at 07608b4).
+(run 5 with the group aims that went in at 07608b4). The release_1_0 rows are
+the sign-off command's figures of the release run (top: SS setup, worst FF
+hold in shift; TNS is its sum over missing endpoints).
