@@ -113,3 +113,7 @@ tree stage adds the tree and 151 delay buffers, of which the balance on the
 global routes takes 63 out again; hold repair on the global routes adds
 22,671 buffers in the functional mode and 540 in shift; and the routed repair
 2,523 more (113,476 instances with taps, 102,752 cells).
+
+The release is tagged ``v1.0``. It is not signed off: the slice is, and the
+top misses on crossings, slack, clocks and electrical, each listed in the
+pending list with its figure.
