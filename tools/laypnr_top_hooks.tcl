@@ -22,6 +22,24 @@ proc hook_route_repair {rounds setup_margin hold_margin rules route_args} {
     -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
 
+# A round for hold alone, for shift mode: no repair of slews and loads, and
+# no cell sized down for hold, since under the shift constraints every path
+# has setup to spare that func does not have.
+proc hook_route_repair_hold {hold_margin rules route_args} {
+  repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin $hold_margin -skip_design -skip_layers \
+    -hold_args [list -skip_size_down] -extract_args [list -ext_model_file $rules] -route_args $route_args
+}
+
+# Edits of a routed design: the first call opens the session, the second
+# places the cells that changed, routes their nets in detail and extracts.
+proc hook_edits_begin {} {
+  follow_edits
+}
+
+proc hook_edits_route {route_args rules} {
+  return [follow_edits -detailed -route_args $route_args -extract_args [list -ext_model_file $rules]]
+}
+
 # The router keeps the trunk and branch nets of the hand-built tree to their
 # layers, and the tree builder holds the strips' trees to a skew limit, since
 # otherwise it spends skew on timing and undoes the balance with the slices.
