@@ -79,6 +79,14 @@ foreach inst $mux_cells {
 # a buffer on every data port
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# buffer_ports leaves clock inputs out, so ref_clk met the PLL's REFCLK and
+# the reference clock mux with no buffer between. One stands at its pin.
+set ref_port [[ord::get_db_block] findBTerm ref_clk]
+set ref_box [$ref_port getBBox]
+insert_buffer -net [[$ref_port getNet] getName] -buffer_cell $port_buffer -buffer_name ref_clk_port_buffer \
+  -net_name ref_clk_port_net -location [list [expr {[microns [$ref_box xMax]] + 2.0}] \
+  [microns [expr {([$ref_box yMin] + [$ref_box yMax]) / 2}]]]
+
 run_hook before_repair
 estimate_parasitics -placement
 

@@ -18,32 +18,6 @@ estimate_parasitics -global_routing
 # slices' sinks again: a group that comes early gets more delay buffers before
 # its gate or strip buffer, and one that comes late gives back some of those
 # that the clock tree stage put there.
-proc delay_remove {inst} {
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    set input [$inst findITerm CLK]
-  }
-  set delay [[$input getNet] getFirstOutput]
-  if {$delay eq "NULL" || ![string match clock_delay_* [[$delay getInst] getName]]} {
-    return 0
-  }
-  set delay [$delay getInst]
-  set upstream [[$delay findITerm A] getNet]
-  set inner [$input getNet]
-  set held [list [$inst isDoNotTouch] [$upstream isDoNotTouch]]
-  $inst setDoNotTouch 0
-  $upstream setDoNotTouch 0
-  $inner setDoNotTouch 0
-  $delay setDoNotTouch 0
-  $input disconnect
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy $inner
-  $input connect $upstream
-  $inst setDoNotTouch [lindex $held 0]
-  $upstream setDoNotTouch [lindex $held 1]
-  return 1
-}
-
 set groups [clock_groups]
 set spread_before [group_spread $groups]
 set slice_slew [mean [lmap pin [slice_pins] {get_property $pin slew_max_rise}]]
@@ -160,7 +134,9 @@ set after [corner_slacks]
 
 # Shift mode holds the resets to the scan clock, as at the clock tree. It
 # gets an incremental round of its own, so that the functional repair is
-# routed while its constraints are loaded.
+# routed while its constraints are loaded. Sizing down is left to it: without
+# that it took 3,871 hold buffers in place of 759, and the incremental route
+# of the strips overflowed by 1,705 tracks before it was mended.
 global_route -start_incremental
 set_mode shift
 read_sdc $::env(TOP_SDC_SHIFT)
@@ -170,6 +146,8 @@ set shift_before [corner_slacks]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+estimate_parasitics -global_routing
+set shift_after [corner_slacks]
 check_placement -verbose -report_file_name $report_dir/placement_global_route.rpt
 global_connect
 check_supply_pins
@@ -193,7 +171,7 @@ estimate_parasitics -global_routing
 set report [open $report_dir/global_route.rpt w]
 puts $report "overflow $overflow tracks on $edges gcell edges\n"
 puts $report "func before repair\n$before\n\nfunc after repair\n$after\n"
-puts $report "shift before its hold repair\n$shift_before\n\nshift after, rerouted\n[corner_slacks]"
+puts $report "shift before its hold repair\n$shift_before\n\nshift after, rerouted\n$shift_after\n"
 close $report
 # A few tracks over on one or two gcell edges, as a wide clock net beside a
 # slice's edge once left after the last incremental route, are left to the

@@ -19,24 +19,75 @@ extract_for_timing
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FUNC)
 set before [corner_slacks]
+set route_args [list -or_seed $router_seed -bottom_routing_layer $signal_layer_bottom \
+  -top_routing_layer $top_signal_layer]
 set before_cells [llength [[ord::get_db_block] getInsts]]
+
+# clock groups balanced again on the extracted routes
+# Routed and extracted, the groups near the clock root came 70 to 76 ps
+# earlier than on the global routes, and those at the east end of the trunk
+# 15 to 25 ps later (release 1.0, run record Top closure), which left 158 ps
+# of skew and early capture clocks on the worst setup paths. Each group is
+# brought to the slices' sinks once more on the extracted wires: an early
+# group gets delay buffers before its gate or strip buffer, a late one gives
+# back some. The edits are placed, routed and extracted again.
+set groups [clock_groups]
+set spread_before [group_spread $groups]
+set slice_slew [mean [lmap pin [slice_pins] {get_property $pin slew_max_rise}]]
+set internal [clock_tree_paths $slice_views/wae_slice_ss.lib $slice_slew]
+set target [expr {[slice_arrival] + [mean $internal]}]
+run_hook edits_begin
+set added 0
+set removed 0
+dict for {group spread} $spread_before {
+  set count [expr {int(round(($target - [lindex $spread 0]) / $delay_step))}]
+  set driver [group_driver $group]
+  for {set i 0} {$i < min($count, $max_delay_buffers)} {incr i} {
+    delay_before $driver
+    incr added
+  }
+  for {set i 0} {$i < -$count} {incr i} {
+    if {![delay_remove $driver]} {
+      break
+    }
+    incr removed
+  }
+}
+run_hook edits_route $route_args $rcx_rules
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clock_delay_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+}
+extract_for_timing
+read_sdc $::env(TOP_SDC_FUNC)
+set spread_after [group_spread $groups]
+write_group_report $report_dir/clock_groups_route_repair.rpt \
+  [format "clock groups of the top, late arrival at SS in ps on the extracted routes, before and after %d delay buffers were added and %d taken out; target %.1f ps" \
+    $added $removed $target] \
+  [list $spread_before $spread_after]
+set balanced [corner_slacks]
 
 # The last setup and hold misses are repaired on the extracted routes, in
 # rounds that the router wires again and that are taken back if they lose.
-set route_args [list -or_seed $router_seed -bottom_routing_layer $signal_layer_bottom \
-  -top_routing_layer $top_signal_layer]
 run_hook before_repair
 run_hook route_repair $route_repair_rounds $route_setup_margin $hold_margin $rcx_rules $route_args
 set after [corner_slacks]
 
 # Shift mode gets a round of its own, since its hold from the scan ports into
-# the slices' chains missed by 17 ps once routed.
+# the slices' chains missed by 17 ps once routed. The round repairs hold
+# alone. Slews and loads are the same in both modes and were repaired under
+# func; repaired again under the shift constraints, which give every path ten
+# periods, they took 3,552 buffers and 2,855 new sizes chosen without regard
+# to func, and func lost 150 ps of setup. For the same reason no cell is
+# sized down for hold. The final timing report shows func after this round.
 set_mode shift
 read_sdc $::env(TOP_SDC_SHIFT)
 extract_for_timing
 read_sdc $::env(TOP_SDC_SHIFT)
 set shift_before [corner_slacks]
-run_hook route_repair 1 $route_setup_margin $hold_margin $rcx_rules $route_args
+run_hook route_repair_hold $hold_margin $rcx_rules $route_args
 set shift_after [corner_slacks]
 set after_cells [llength [[ord::get_db_block] getInsts]]
 
@@ -48,6 +99,7 @@ check_supply_pins
 # report
 set report [open $report_dir/route_repair.rpt w]
 puts $report "as routed, extracted, func\n$before\n"
+puts $report "clock groups balanced again ($added delay buffers added, $removed taken out), func\n$balanced\n"
 puts $report "after $route_repair_rounds rounds of repair on the extracted routes, func\n$after\n"
 puts $report "shift before its round\n$shift_before\n\nshift after\n$shift_after\n"
 puts $report "instances $before_cells before, $after_cells after"

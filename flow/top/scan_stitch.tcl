@@ -65,9 +65,11 @@ dict for {group list} $members {
   set ys [lmap flop $list {lindex $flop 2}]
   lappend centres [list $group [mean $xs] [mean $ys]]
 }
-# The reference clock's few flip-flops go last, since a hop from them into a
-# group of clk_core would need the whole latency of the core tree in hold
-# buffers, while the hop into them has it to spare.
+# The reference clock's few flip-flops go first, at the head of chain 0. A
+# chain's last flip-flop drives its scan output, a port of clk_core in func,
+# so a chain that ended on one of them made a crossing from ref_clk that no
+# [[crossing]] entry lists. The one hop from them into a group of clk_core
+# needs the core tree's latency in hold buffers, once.
 set reference_groups [lmap entry $centres {
   if {![regexp "^$ref_clock_mux\$" [lindex $entry 0]]} continue
   set entry
@@ -77,7 +79,7 @@ set core_groups [lmap entry $centres {
   set entry
 }]
 set ordered {}
-foreach entry [concat [lsort -real -index 1 $core_groups] $reference_groups] {
+foreach entry [concat $reference_groups [lsort -real -index 1 $core_groups]] {
   lassign $entry group
   set walk {}
   foreach flop [dict get $members $group] {
@@ -106,16 +108,22 @@ foreach chain $chains {
 }
 
 # No chain may end on the first stage of a synchronizer, whose output settles
-# late. The last other flip-flop of such a chain is moved to its tail.
+# late, nor on a flip-flop of the reference clock. The last other flip-flop of
+# such a chain is moved to its tail.
+proc tail_unfit {inst} {
+  global sync_first_stage ref_clock_mux
+  return [expr {[regexp $sync_first_stage [$inst getName]]
+    || [regexp "^$ref_clock_mux\$" [clock_source $inst]]}]
+}
 set tails_moved 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [lindex $chains $chain]
   set last [expr {[llength $order] - 1}]
-  while {$last >= 0 && [regexp $sync_first_stage [[lindex $order $last] getName]]} {
+  while {$last >= 0 && [tail_unfit [lindex $order $last]]} {
     incr last -1
   }
   if {$last < 0} {
-    stop_flow "chain $chain holds only synchronizer first stages"
+    stop_flow "chain $chain holds no flip-flop that may end it"
   }
   if {$last < [llength $order] - 1} {
     set tail [lindex $order $last]

@@ -395,6 +395,34 @@ proc delay_before {inst} {
   $buffer setPlacementStatus PLACED
 }
 
+# A delay buffer before a driver of the tree is taken out again, and the
+# driver joins the net before it; returns 0 where there is none.
+proc delay_remove {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  set delay [[$input getNet] getFirstOutput]
+  if {$delay eq "NULL" || ![string match clock_delay_* [[$delay getInst] getName]]} {
+    return 0
+  }
+  set delay [$delay getInst]
+  set upstream [[$delay findITerm A] getNet]
+  set inner [$input getNet]
+  set held [list [$inst isDoNotTouch] [$upstream isDoNotTouch]]
+  $inst setDoNotTouch 0
+  $upstream setDoNotTouch 0
+  $inner setDoNotTouch 0
+  $delay setDoNotTouch 0
+  $input disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $inner
+  $input connect $upstream
+  $inst setDoNotTouch [lindex $held 0]
+  $upstream setDoNotTouch [lindex $held 1]
+  return 1
+}
+
 # Each register of the top belongs to the group of the nearest clock gate or
 # strip buffer above it, found by walking up its clock net.
 proc clock_group_of {net} {
