@@ -78,8 +78,10 @@ $(eval $(call top_flow_stage,global_route,$(TOP_BUILD)/8_global_route.odb,$(TOP_
   $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_HOOKS)))
 $(eval $(call top_flow_stage,detail_route,$(TOP_BUILD)/9_detail_route.odb,$(TOP_BUILD)/8_global_route.odb $(TOP_HOOKS)))
 $(eval $(call top_flow_stage,route_repair,$(TOP_BUILD)/10_route_repair.odb,$(TOP_BUILD)/9_detail_route.odb \
-  $(TOP_SDC_FUNC) $(TOP_HOOKS)))
-$(eval $(call top_flow_stage,fill,$(TOP_BUILD)/11_fill.odb,$(TOP_BUILD)/10_route_repair.odb))
+  $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_HOOKS)))
+$(eval $(call top_flow_stage,route_eco,$(TOP_BUILD)/10_route_eco.odb,$(TOP_BUILD)/10_route_repair.odb \
+  $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_HOOKS)))
+$(eval $(call top_flow_stage,fill,$(TOP_BUILD)/11_fill.odb,$(TOP_BUILD)/10_route_eco.odb))
 $(eval $(call top_flow_stage,final,$(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef &,\
   $(TOP_BUILD)/11_fill.odb))
 
