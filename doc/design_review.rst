@@ -121,3 +121,11 @@ groups with the slices. No bump pitch rule is given by the requirements or
 the kit, so the 25 um between the rails' pads was not checked. The tracks
 beside the PLL ring fall from about 1,990 to about 1,670 free against about
 1,550 crossing wires with the denser M7 straps, which global routing must show.
+
+After release 1.0 the flow carries out the first half of R3-2's fix in full:
+the groups are also balanced on the extracted routes, with delay buffers
+before the same gates and strip buffers as at the clock tree and on the
+global routes (plan, Clocks). The tree's structure, its root, trunk,
+branches, gates and strips, is unchanged, so no new review was held; the
+per-group report of the routed repair stage gives each group's mean before
+and after.

@@ -201,7 +201,7 @@ middle channel, and branches on M7 to the slices' clock pins at each column's
 centre. The top's own flip-flops are balanced to the slices' sinks.
 
 The top's flip-flops fall into groups, one behind each clock gate and one for
-the free-running flip-flops of each strip. Each group is balanced twice. After
+the free-running flip-flops of each strip. Each group is balanced three times. After
 the tree is built, delay buffers before each gate or strip buffer bring the
 group's mean arrival to the slices' sinks (the slice's pin arrival plus the
 clock tree path of its timing view), on wires estimated from the placement.
@@ -210,7 +210,19 @@ late group gives back delay buffers, the slices wait for groups that stay late
 as long as their deepest sinks stay 20 ps under the insertion limit, and early
 groups take more delay buffers. Hold is repaired only after that. From the
 tree on, the clock tree's cells are held in place, so that no later
-legalization moves a clock sink and its wires.
+legalization moves a clock sink and its wires. Once routed and extracted,
+the groups are measured a third time and brought to the slices' sinks on
+the extracted wires in the same way, since the groups near the root come
+about 70 ps earlier routed than on the global routes; the delay buffers
+added there are placed, routed and extracted before the last repair.
+
+Hold buffers put in on the global routes for a clock that then moved stay on
+paths that need them no more. An ECO stage on the routed design takes out
+each hold buffer on a path that misses setup where the hold slack through it
+covers its delay, and shift mode then gets a round of hold repair alone. The
+shift mode's rounds repair hold only: under its constraints every path has
+ten periods, and a repair of slews and loads there rebuffers nets that func
+needs fast.
 
 The first and last flip-flops of each interface on ``clk_core`` are fenced
 before placement in a strip beside that interface's pins, at 40% density and
@@ -223,7 +235,8 @@ holds output port registers after it, so that the inputs need fewer hold
 buffers; at 30 ps either way the host groups, already late from the trunk's
 routed delay, came 86 ps from the mean, so the aim is 0. The nine
 flip-flops of ``ref_clk`` get one buffer among them, which the tree builder
-would not give a clock of that size.
+would not give a clock of that size, and ``ref_clk`` one buffer at its pin
+ahead of the PLL's ``REFCLK`` and the reference clock mux.
 
 =================================================== ==========
 Clock budget from ``CLKOUT``                        Limit
@@ -249,10 +262,12 @@ top's chains are stitched group by group of the clock tree, each group walked
 by place, and the list cut into sixteen chains. A hop between two groups sees
 the 5% derate on both of their unshared trees, about 50 ps that only hold
 buffers could pay, so this leaves some sixty such hops in place of thousands.
-The ``ref_clk`` flip-flops come last, since a hop from them into a ``clk_core``
-group would need the whole latency of the core tree in hold buffers. The
-reset synchronizers' flip-flops are left out of the chains, and no chain ends
-on a synchronizer's first stage. The PLL control registers are on the chains,
+The ``ref_clk`` flip-flops come first, at the head of chain 0: a chain's last
+flip-flop drives its scan output, a port timed on ``clk_core``, so a chain that
+ended on one of them would be a crossing from ``ref_clk``. The one hop from
+them into a ``clk_core`` group takes the core tree's latency in hold buffers,
+once. The reset synchronizers' flip-flops are left out of the chains, and no
+chain ends on a synchronizer's first stage or on a ``ref_clk`` flip-flop. The PLL control registers are on the chains,
 so while ``test_mode`` is 1 the PLL's ``EN`` and ``FBDIV`` pins are held at 0
 and the core reset follows ``rst_n`` alone. Capture then loads the logic's
 response rather than the reset state.
