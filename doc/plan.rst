@@ -219,9 +219,11 @@ added there are placed, routed and extracted before the last repair.
 Hold buffers put in on the global routes for a clock that then moved stay on
 paths that need them no more. An ECO stage on the routed design takes out
 each hold buffer on a path that misses setup where the hold slack through it
-covers its delay, and shift mode then gets a round of hold repair alone. The
-shift mode's rounds repair hold only: under its constraints every path has
-ten periods, and a repair of slews and loads there rebuffers nets that func
+covers its delay. The routed rounds for shift mode repair hold with both
+modes timed at once: func's scenes (SS and FF) stay loaded beside shift's,
+so that a hold buffer for shift goes only where func's setup can pay for it.
+Under the shift constraints alone every path has ten periods, and a repair
+there put hold buffers on func's worst paths and rebuffered nets that func
 needs fast.
 
 The first and last flip-flops of each interface on ``clk_core`` are fenced

@@ -15,6 +15,7 @@ source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
 open_stage $build_dir/10_route_repair.odb {ss ff}
 set_thread_count 8
+set_mode func
 set_routing_layers -signal $signal_layer_bottom-$top_signal_layer -clock $clock_layer_bottom-$top_signal_layer
 trunk_layers
 
@@ -24,7 +25,7 @@ proc extract_for_timing {} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef
   read_spef $spef
-  file delete $spef
+  return $spef
 }
 extract_for_timing
 set ::clock_tree_built 1
@@ -60,7 +61,10 @@ foreach candidate $candidates {
   set inst [get_cells $name]
   set hold [get_property [get_pins $name/Y] slack_min]
   set delay [pin_delay_min $inst]
-  if {$hold - $delay > $hold_margin && [get_property [get_pins $name/Y] slack_max] < 0} {
+  if {[get_property [get_pins $name/Y] slack_max] >= 0} {
+    continue
+  }
+  if {$hold - $delay > $hold_margin} {
     remove_buffers [list $name]
     lappend taken $name
   }
@@ -73,15 +77,20 @@ extract_for_timing
 read_sdc $::env(TOP_SDC_FUNC)
 set after_removal [corner_slacks]
 
-# Shift mode gets a hold round, as in the routed repair. Func needs none,
-# since each buffer went only where its hold slack covered its delay.
-set_mode shift
-read_sdc $::env(TOP_SDC_SHIFT)
-extract_for_timing
-read_sdc $::env(TOP_SDC_SHIFT)
-set shift_before [corner_slacks]
+# Shift mode gets a hold round, as in the routed repair, timed in both modes
+# at once: its scenes join func's, so that no hold buffer for shift goes on a
+# path that func needs fast. Func needs no round of its own, since each
+# buffer went only where its hold slack covered its delay.
+set spef [extract_for_timing]
+read_sdc $::env(TOP_SDC_FUNC)
+add_shift_scenes $spef eco
+set shift_before [scene_slacks]
 run_hook route_repair_hold $hold_margin $rcx_rules $route_args
-set shift_after [corner_slacks]
+set spef [extract_for_timing]
+read_sdc $::env(TOP_SDC_FUNC)
+add_shift_scenes $spef eco_after
+set shift_after [scene_slacks]
+file delete $spef
 set after_cells [llength [[ord::get_db_block] getInsts]]
 
 # checks
@@ -93,7 +102,7 @@ check_supply_pins
 set report [open $report_dir/route_eco.rpt w]
 puts $report "as repaired on the extracted routes, func\n$before\n"
 puts $report "[llength $candidates] hold buffers on failing setup paths, [llength $taken] taken out, func\n$after_removal\n"
-puts $report "shift before its hold round\n$shift_before\n\nshift after\n$shift_after\n"
+puts $report "both modes before the hold round\n$shift_before\n\nboth modes after\n$shift_after\n"
 puts $report "instances $before_cells before, $after_cells after"
 puts $report "\ntaken out:\n[join $taken \n]"
 close $report

@@ -2,6 +2,7 @@ source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
 open_stage $build_dir/9_detail_route.odb {ss ff}
 set_thread_count 8
+set_mode func
 set_routing_layers -signal $signal_layer_bottom-$top_signal_layer -clock $clock_layer_bottom-$top_signal_layer
 trunk_layers
 
@@ -13,7 +14,7 @@ proc extract_for_timing {} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef
   read_spef $spef
-  file delete $spef
+  return $spef
 }
 extract_for_timing
 set ::clock_tree_built 1
@@ -77,18 +78,22 @@ set after [corner_slacks]
 
 # Shift mode gets a round of its own, since its hold from the scan ports into
 # the slices' chains missed by 17 ps once routed. The round repairs hold
-# alone. Slews and loads are the same in both modes and were repaired under
-# func; repaired again under the shift constraints, which give every path ten
-# periods, they took 3,552 buffers and 2,855 new sizes chosen without regard
-# to func, and func lost 150 ps of setup. For the same reason no cell is
-# sized down for hold. The final timing report shows func after this round.
-set_mode shift
-read_sdc $::env(TOP_SDC_SHIFT)
-extract_for_timing
-read_sdc $::env(TOP_SDC_SHIFT)
-set shift_before [corner_slacks]
+# with func's scenes loaded beside shift's. Repaired under the shift
+# constraints alone, which give every path ten periods, slews and loads took
+# 3,552 buffers and 2,855 new sizes chosen without regard to func, and func
+# lost 150 ps of setup; hold buffers for shift then went on func's worst
+# paths (-53 ps at SS on the read-check inputs). Slews and loads are the same
+# in both modes and were repaired under func, and no cell is sized down.
+set spef [extract_for_timing]
+read_sdc $::env(TOP_SDC_FUNC)
+add_shift_scenes $spef repair
+set shift_before [scene_slacks]
 run_hook route_repair_hold $hold_margin $rcx_rules $route_args
-set shift_after [corner_slacks]
+set spef [extract_for_timing]
+read_sdc $::env(TOP_SDC_FUNC)
+add_shift_scenes $spef repair_after
+set shift_after [scene_slacks]
+file delete $spef
 set after_cells [llength [[ord::get_db_block] getInsts]]
 
 # checks
@@ -101,7 +106,7 @@ set report [open $report_dir/route_repair.rpt w]
 puts $report "as routed, extracted, func\n$before\n"
 puts $report "clock groups balanced again ($added delay buffers added, $removed taken out), func\n$balanced\n"
 puts $report "after $route_repair_rounds rounds of repair on the extracted routes, func\n$after\n"
-puts $report "shift before its round\n$shift_before\n\nshift after\n$shift_after\n"
+puts $report "both modes before the hold round\n$shift_before\n\nboth modes after\n$shift_after\n"
 puts $report "instances $before_cells before, $after_cells after"
 close $report
 

@@ -218,6 +218,33 @@ proc corner_slacks {} {
   return [join $lines "\n"]
 }
 
+# Shift mode as scenes of its own beside func's (ss and ff), on the
+# parasitics of the given SPEF, so that a repair sees both modes at once. The
+# scenes are named by the tag; commands go back to func afterwards.
+proc add_shift_scenes {spef tag} {
+  global slice_views
+  read_spef -name $tag $spef
+  set_mode shift
+  foreach corner {ss ff} {
+    set libs [concat [corner_libs [string toupper $corner]] \
+      $slice_views/wae_slice_$corner.lib views/wae_pll_$corner.lib]
+    define_scene shift_${corner}_$tag -mode shift -liberty $libs -spef $tag
+  }
+  read_sdc $::env(TOP_SDC_SHIFT)
+  set_mode func
+  set ::shift_scenes [list shift_ss_$tag shift_ff_$tag]
+}
+
+proc scene_slacks {} {
+  set lines {}
+  foreach scene [concat ss ff $::shift_scenes] {
+    lappend lines [format "%-14s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps, TNS %9.1f ps" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  return [join $lines "\n"]
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
