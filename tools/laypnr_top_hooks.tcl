@@ -22,11 +22,11 @@ proc hook_route_repair {rounds setup_margin hold_margin rules route_args} {
     -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
 
-# A round for hold alone, for shift mode: no repair of slews and loads, and
-# no cell sized down for hold, since under the shift constraints every path
-# has setup to spare that func does not have.
-proc hook_route_repair_hold {hold_margin rules route_args} {
-  repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin $hold_margin -skip_design -skip_layers \
+# A round for hold, for shift mode: no repair of slews and loads, and no
+# cell sized down for hold. With func's scenes loaded too, the round also
+# repairs func's setup up to the margin given.
+proc hook_route_repair_hold {hold_margin rules route_args {setup_margin 0}} {
+  repair_routed_timing -rounds 1 -setup_margin $setup_margin -hold_margin $hold_margin -skip_design -skip_layers \
     -hold_args [list -skip_size_down] -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
 
