@@ -15,7 +15,9 @@ TOP_SLICE_LIB = $(TOP_SLICE_DIR)/wae_slice_ss.lib
 TOP_SLICE_LIBS = $(foreach corner,ss tt ff,$(TOP_SLICE_DIR)/wae_slice_$(corner).lib)
 TOP_SLICE_GDS ?= $(SLICE_BUILD)/final/wae_slice.gds
 
-TOP_SETTINGS = flow/common.tcl flow/top/settings.tcl
+# The hooks of the layout tool in use are an input of every stage, as the
+# settings are.
+TOP_SETTINGS = flow/common.tcl flow/top/settings.tcl $(TOP_HOOKS)
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
   TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
   TOP_SDC_FUNC=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT) TOP_HOOKS=$(TOP_HOOKS)

@@ -77,6 +77,107 @@ extract_for_timing
 read_sdc $::env(TOP_SDC_FUNC)
 set after_removal [corner_slacks]
 
+# Long nets with slow edges get a repeater halfway along
+# The repairs leave nets of 150 to 350 um between the strips and across the
+# channels whose loads see slews up to 364 ps at SS against the library's
+# 320 ps, some behind the strongest buffers, since the wire itself is slow.
+# Sign-off's extraction read the worst of them a third slower (456.5 ps
+# against 343 ps, run record Top closure), so every net with a load over
+# 230 ps gets a buffer halfway between its driver and the centre of its
+# loads, which the edit session places and routes. The hold round below then
+# sees the new paths in both modes.
+set slew_target 230.0
+set repeater_master BUFx12f_ASAP7_75t_L
+proc slow_nets {target} {
+  set nets [dict create]
+  set worst 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $target && ![[$iterm getNet] isSpecial]} {
+        dict set nets [[$iterm getNet] getName] $slew
+      }
+    }
+  }
+  return [list $nets $worst]
+}
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+# Nets between the west strip's halves pass the PLL in the corridor beside
+# its keep-out. Repeaters on them, halfway or just north and south of the
+# corridor, left 8 and 17 router markers (shorts, spacing) at its corners,
+# where the router could not bring back all the wires it took up, so these
+# nets keep their wires, and a weak buffer that drives one is made stronger.
+set pll_box [[[ord::get_db_block] findInst u_pll] getBBox]
+set corridor_east [dbu $west_strip]
+set corridor_south [expr {[$pll_box yMin] - [dbu $corridor_reach]}]
+set corridor_north [expr {[$pll_box yMax] + [dbu $corridor_reach]}]
+lassign [slow_nets $slew_target] slow slew_before
+set repeaters 0
+set passing {}
+set resized {}
+run_hook edits_begin
+dict for {name slew} $slow {
+  set net [[ord::get_db_block] findNet $name]
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [iterm_centre $iterm]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [iterm_centre $iterm]
+    }
+  }
+  if {$driver eq {} || [llength $loads] == 0 || [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]) / 2.0}]
+  set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]) / 2.0}]
+  # nets that pass the PLL, and repeaters that would stand beside it, are
+  # left out
+  set ys [concat [lindex $driver 1] [lmap load $loads {lindex $load 1}]]
+  set xs [concat [lindex $driver 0] [lmap load $loads {lindex $load 0}]]
+  if {[tcl::mathfunc::min {*}$xs] < $corridor_east && (([tcl::mathfunc::min {*}$ys] < [$pll_box yMax] \
+      && [tcl::mathfunc::max {*}$ys] > [$pll_box yMin]) || ($x < $corridor_east && $y > $corridor_south && $y < $corridor_north))} {
+    lappend passing $name
+    # a weak buffer that drives one gets the strong one of its flavour
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_inst [$iterm getInst]
+      }
+    }
+    set master [[$driver_inst getMaster] getName]
+    if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> drive flavour] && $drive < 12} {
+      replace_cell [$driver_inst getName] BUFx12f_ASAP7_75t_$flavour
+      lappend resized [$driver_inst getName]
+    }
+    continue
+  }
+  insert_buffer -net $name -buffer_cell $repeater_master -location [list [microns $x] [microns $y]] \
+    -buffer_name slew_repeater -net_name slew_repeater_net
+  incr repeaters
+}
+if {$repeaters + [llength $resized] > 0} {
+  run_hook edits_route $route_args $rcx_rules
+}
+extract_for_timing
+read_sdc $::env(TOP_SDC_FUNC)
+lassign [slow_nets $slew_target] slow_after slew_after
+set after_repeaters [corner_slacks]
+
 # Shift mode gets a hold round, as in the routed repair, timed in both modes
 # at once: its scenes join func's, so that no hold buffer for shift goes on a
 # path that func needs fast. Func needs no round of its own, since each
@@ -85,7 +186,7 @@ set spef [extract_for_timing]
 read_sdc $::env(TOP_SDC_FUNC)
 add_shift_scenes $spef eco
 set shift_before [scene_slacks]
-run_hook route_repair_hold $hold_margin $rcx_rules $route_args
+run_hook route_repair_hold $hold_margin $rcx_rules $route_args $route_setup_margin
 set spef [extract_for_timing]
 read_sdc $::env(TOP_SDC_FUNC)
 add_shift_scenes $spef eco_after
@@ -102,6 +203,9 @@ check_supply_pins
 set report [open $report_dir/route_eco.rpt w]
 puts $report "as repaired on the extracted routes, func\n$before\n"
 puts $report "[llength $candidates] hold buffers on failing setup paths, [llength $taken] taken out, func\n$after_removal\n"
+puts $report [format "%d nets with a load over %.0f ps at SS (worst %.1f ps), %d repeaters, %d nets past the PLL left, %d of their drivers made stronger; then %d such nets (worst %.1f ps), func" \
+  [dict size $slow] $slew_target $slew_before $repeaters [llength $passing] [llength $resized] [dict size $slow_after] $slew_after]
+puts $report "$after_repeaters\n"
 puts $report "both modes before the hold round\n$shift_before\n\nboth modes after\n$shift_after\n"
 puts $report "instances $before_cells before, $after_cells after"
 puts $report "\ntaken out:\n[join $taken \n]"
