@@ -85,7 +85,72 @@ Run Commit    What the reports showed                               Fix
               put the core clock mux north of the keep-out: the    keep-out level with CLKOUT and held
               mux took 75 ps (132 ps slew), ``tp_clk`` 187.7 ps,
               setup -326.7 ps SS
+11  fb8c863   release run: setup -262.9 ps SS; the routed repair's     the shift round repairs hold alone
+    (release) shift round ran the slew and load repair under the
+              shift constraints, which give every path ten periods:
+              3,552 buffers and 2,855 new sizes, and func went from
+              -132.9 to -284.3 ps
+12  ef3b62d   routed: groups near the root 70 ps earlier than on    groups balanced a third time on the extracted
+              the global routes (means 388 to 514 ps against 556);  routes (159 delay buffers, means 513 to 562 ps);
+              the last chain ended on a ``ref_clk`` flip-flop       reference flip-flops head chain 0; ``ref_clk``
+              (crossings)                                           pin buffer
+13  ef3b62d,  trial: the global-route shift round without sizing    taken back; the global-route shift round stays
+    changed   down took 3,871 buffers and overflowed global
+              routing
+14  aa39f85   after the third balance, setup -176.2 ps SS (TNS      ECO stage: 54 of 228 hold buffers on failing
+              -2,060 ps): nine hold buffers of about 300 ps on      setup paths taken out where the hold slack
+              ``rck_req_data[8]`` to ``u_read_check.ready_q``       through each covers its delay
+15  aa39f85   final -138.2 ps SS: of the three hold buffers left    the shift rounds time both modes at once
+    (rebuilt) on the worst path (242 ps at SS), two came from the   (func's SS and FF scenes loaded beside shift's)
+              shift rounds of the routed repair and the ECO, which
+              saw 5 ns of setup slack under the shift constraints
+16  a676b97   final +0.8 ps SS in the flow, hold +10.1 ps FF in     long nets get a repeater halfway; the ECO's
+              both modes; sign-off -1.5 ps SS on 2 endpoints
+              (``hb0_cpl_tag[3]`` to the gather), 22 pins over the  round for both modes repairs setup to 10 ps
+              slew limit at SS (worst 456.5 ps on a 347 um net)
+17  trial     repeaters halfway along the 62 nets with a load over  nets past the PLL keep their wires; weak
+              230 ps: 8 router markers at the PLL's corners, where  buffers that drive them are made stronger
+              the nets between the west strip's halves pass it;
+              moved just north or south of it: 17 markers
 === ========= ===================================================== =====================================================
+
+Hold for shift against setup for func
+-------------------------------------
+
+In run 15 the worst path (flow, routed and filled, SS) still ran from
+``rck_req_data[8]`` through three hold buffers to ``u_read_check.ready_q``::
+
+    rck_req_data[8] (in)                    996.32
+    hold187997/Y (HB3xp67_ASAP7_75t_R)     1112.59   99.1 ps
+    _049061_/SN (FAx1_ASAP7_75t_SL)        1157.13
+    hold203801/Y (HB3xp67_ASAP7_75t_R)     1242.23   85.1 ps
+    hold203823/Y (HB2xp67_ASAP7_75t_R)     1300.22   58.0 ps
+    ...
+    u_read_check.ready_q$_DFF_P_/D         1550.42   slack -138.21
+
+``hold203801`` came from the routed repair's shift round and ``hold203823``
+from the ECO's; under the shift constraints the path has 5 ns of setup slack,
+so neither round saw what it cost func. Their hold slack at FF was 35.7 ps in
+func and 16.2 ps in shift, against FF delays of 25.8 and 20.5 ps, so the ECO
+rule kept them. The same port paths show why the input ports need hold
+buffers at all: the reference of the port budgets is a register behind a
+clock gate (``u_distributor.g_slice[4].u_link.hold_q[203]``, 543.7 ps at SS,
+304.4 ps at FF), while ``u_read_check`` sits in the west strip, whose clock
+runs along the trunk's long wires (471.8 ps at SS, 368.1 ps at FF). Wire delay
+changes less between the corners than cell delay, so the strip is 72 ps early
+at SS (setup) and 64 ps late at FF (hold).
+
+With func's SS and FF scenes loaded beside shift's in the same session, the
+hold rounds put their buffers where func can pay for them:
+
+================================== ============ ============ ============
+Top, flow figures                  func SS      func FF      shift FF
+                                   setup (ps)   hold (ps)    hold (ps)
+================================== ============ ============ ============
+run 15, final                      -138.2       +9.9         +9.9
+trial, ECO round in both modes     -20.0        +10.1        +10.1
+run 16, both rounds in both modes  +0.8         +10.1        +10.1
+================================== ============ ============ ============
 
 Estimated against routed clock arrivals
 ---------------------------------------

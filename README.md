@@ -10,13 +10,18 @@ hardened copies of the partition `wae_slice`, 64 SRAM macros in all.
 ![wae_top routed](runs/pictures/wae_top_routed.png)
 
 The design is not signed off. Release 1.0 (tag `v1.0`) was built and judged
-at commit fb8c863, and its release run is recorded in `runs/release_1_0.rst`. The RTL is frozen at
-commit b1603e9. The slice's whole sign-off run ends SIGNOFF PASS. The
-top is routed to GDS with the slices merged, and its whole run ends
-SIGNOFF FAIL (25 passed; failed: crossings; open: slack, clocks,
-electrical), its release run SIGNOFF FAIL on those and the record. Every
-miss stands in `signoff/pending` with its best figure and cause, and each is
-listed under Open items below.
+at commit fb8c863 (`runs/release_1_0.rst`). The RTL is frozen at commit
+b1603e9. The slice's whole sign-off run ends SIGNOFF PASS. The top's
+closure run (whole run of the layout of commit 6c07b44, `runs/top_closure.rst`)
+passes setup (+2.2 ps at SS), hold (+6.0 ps at FF, shift), the port
+registers' clock check, IR drop (1.25%), crossings, DRC, LVS and routing;
+its verdict reads SIGNOFF FAIL because the pending rows of slack and clocks
+had not yet been removed and the slice's own run lay in another folder
+(levels), and electrical stays open (19 pins over the slew limit; 4 with
+the route ECO of the following commit, judged by `--only slack,electrical`).
+Every miss stands in `signoff/pending` with its best figure and cause. The
+figures in the table below are those of release 1.0 unless the closure run
+record gives newer ones.
 
 The specification's clock insertion and skew are measured from `CLKOUT` over
 the sinks of both levels by the own clock-tree check (`make clock-tree`),
