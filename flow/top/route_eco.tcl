@@ -170,12 +170,42 @@ dict for {name slew} $slow {
     -buffer_name slew_repeater -net_name slew_repeater_net
   incr repeaters
 }
+# The nets of scan_en and test_mode are constant under both modes' case
+# analysis, so the timer gives them no slew and the repairs size their cells
+# freely: in the closure run a delay cell (HB1xp67) drove ten scan enables,
+# at 353.6 ps in sign-off (15 of its 19 pins over the limit). Their slews are
+# read with the case analysis lifted, and a buffer or delay cell weaker than
+# x12 that drives a slow one gets the strong buffer of its flavour.
+unset_case_analysis [get_ports {scan_en test_mode}]
+lassign [slow_nets $slew_target] held_slow held_before
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set held_resized 0
+dict for {name slew} $held_slow {
+  if {[dict exists $slow $name]} {
+    continue
+  }
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_inst [$iterm getInst]
+    }
+  }
+  set master [[$driver_inst getMaster] getName]
+  if {[regexp {^(?:BUFx([0-9]+)f?|HB[0-9]xp67)_ASAP7_75t_([A-Z]+)$} $master -> drive flavour]
+      && ($drive eq "" || $drive < 12)} {
+    replace_cell [$driver_inst getName] BUFx12f_ASAP7_75t_$flavour
+    lappend resized [$driver_inst getName]
+    incr held_resized
+  }
+}
 if {$repeaters + [llength $resized] > 0} {
   run_hook edits_route $route_args $rcx_rules
 }
 extract_for_timing
 read_sdc $::env(TOP_SDC_FUNC)
 lassign [slow_nets $slew_target] slow_after slew_after
+unset_case_analysis [get_ports {scan_en test_mode}]
+lassign [slow_nets $slew_target] held_after held_worst_after
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set after_repeaters [corner_slacks]
 
 # Shift mode gets a hold round, as in the routed repair, timed in both modes
@@ -204,7 +234,10 @@ set report [open $report_dir/route_eco.rpt w]
 puts $report "as repaired on the extracted routes, func\n$before\n"
 puts $report "[llength $candidates] hold buffers on failing setup paths, [llength $taken] taken out, func\n$after_removal\n"
 puts $report [format "%d nets with a load over %.0f ps at SS (worst %.1f ps), %d repeaters, %d nets past the PLL left, %d of their drivers made stronger; then %d such nets (worst %.1f ps), func" \
-  [dict size $slow] $slew_target $slew_before $repeaters [llength $passing] [llength $resized] [dict size $slow_after] $slew_after]
+  [dict size $slow] $slew_target $slew_before $repeaters [llength $passing] [expr {[llength $resized] - $held_resized}] \
+  [dict size $slow_after] $slew_after]
+puts $report [format "with the case analysis of scan_en and test_mode lifted, %d nets over %.0f ps (worst %.1f ps), %d drivers made stronger; then %d such nets (worst %.1f ps)" \
+  [dict size $held_slow] $slew_target $held_before $held_resized [dict size $held_after] $held_worst_after]
 puts $report "$after_repeaters\n"
 puts $report "both modes before the hold round\n$shift_before\n\nboth modes after\n$shift_after\n"
 puts $report "instances $before_cells before, $after_cells after"
