@@ -188,3 +188,31 @@ markers on M6's on-grid and rectangle-only rules, the same record), and
 repeaters every 135 um (273.3 ps, run 3). The path is 400 um on the only
 east-west layer free for it, whose minimum width gives about 12 ohm/um; more
 repeaters add more buffer delay than the shorter wires save. It stays listed.
+
+Closure run
+-----------
+
+Whole run of the top's layout of commit 6c07b44 (``signoff run
+signoff/wae_top.toml -j 8 --record``), after the slice's whole run (SIGNOFF
+PASS, recorded)::
+
+    PASS  slack: setup +2.157 ps func SS, hold +6.018 ps shift FF (the check read
+          FAIL only for the stale pending row wae_top:slack, since removed)
+    FAIL  clocks: 13 of 14 items passed; the one failure is the stale pending
+          row wae_top:clocks, since removed
+    OPEN  electrical: 19 pins over 320 ps at SS (worst 353.6 ps), 4 at TT, 5 at FF
+    PASS  ir 1.25 %, crossings, drc, lvs, routing, gatesim, mutants, equiv, grid
+    FAIL  levels: the slice's own run lay in build/check/, not build/signoff/
+    SIGNOFF FAIL wae_top (not signed off): 25 passed; failed: slack, clocks, levels; open: electrical
+
+The slice's whole run was then repeated in its default folder (SIGNOFF PASS).
+Own checks on the same layout: clock tree skew 79.7 ps and insertion 590.3 ps
+pass, ``hb_clk`` 248.8 ps and the slice pins at 315.3 to 331.0 ps miss; flat
+setup +9.0 ps at SS, flat hold -6.5 ps (func) and -5.5 ps (shift) at FF on
+``scan_out[9]``; budgets 8 of 26 setup and 1 hold; routed scan shift of both
+levels passes; the PLL keep-out has one foreign wire 16 nm inside its ring.
+
+The route ECO of commit 1231260 (scan enable drivers made stronger) was
+judged on its own layout with ``--only slack,electrical``: slack passes (setup
++3.5 ps, hold +6.0 ps), electrical 4 pins over at each corner (worst 334.7 ps
+at SS, one net past the PLL). No whole run of that layout was made.
