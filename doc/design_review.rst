@@ -129,3 +129,101 @@ global routes (plan, Clocks). The tree's structure, its root, trunk,
 branches, gates and strips, is unchanged, so no new review was held; the
 per-group report of the routed repair stage gives each group's mean before
 and after.
+
+Review of the clock trunk change
+--------------------------------
+
+A change of the core clock's sink tree was reviewed before it was built, from
+the requirements, the plan and the routed figures of the present tree. It fixes
+the hand-placed buffers at their planned points before legalization (C1), gives
+each column a north and a south driver in place of one (C2), and allows a slice
+step only while the predicted routed pin stays at or under 285 ps (C3).
+
+===== ============================================ ======== ============================================ ==============================
+Id    Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==============================
+R4-1  The strip buffer hangs on the column net     medium   Each column gets a third BUFx16f SLVT beside ``make clock-tree``: pins of
+      about 100 um of minimum-width M6 away (101            the two on the centre net, which drives the  the north and south pairs of
+      um west, 95 um east). On one of the two               strip buffer alone. Every slice step puts a  each column (not yet run)
+      drivers it adds about 20 fF and 1.8 kohm to           delay buffer before all six drivers, so the
+      one near pin and one 101 um M7 branch, which          strip's free group still moves with the
+      puts that pair of slices up to about 6 ps             slices
+      behind the other pair at SS and 3 ps at FF
+      (0.31 and 0.17 ps/fF for the driver)
+R4-2  The 70 ps routed offset was measured on the  high     The first build of the new tree is routed    ``make clock-tree`` and the
+      present tree and lies mostly in the                   and extracted without a slice step, and the  routed per-group report: slice
+      resistance of its 192, 351 and 315 um nets,           largest difference between its extracted and pins at most 300 ps, skew at
+      which the estimate does not see and the               global-route slice pins replaces 70 ps, with most 100 ps, and ``signoff``
+      change shortens. With the slices 60 ps                the 15 ps margin left for the spread between clocks (not yet run)
+      earlier (mean 189.6 ps, latest about 197 ps           runs. The routed balance may also delay the
+      on the global routes) and a group behind the          slices, before every column driver at once,
+      gates still at 447 ps, the slices' sinks              while the extracted latest pin plus one
+      stand at 426.6 ps and a step is wanted. C3            measured step stays at or under 285 ps
+      refuses it (197 + 70 + 28 = 295 ps), and the
+      routed balance delays only the groups, so
+      the group stays 20.4 ps late against the
+      20.3 ps that the present tree leaves of the
+      skew limit
+R4-3  C1 fixes only the sink tree, but the root    low      Every hand-placed clock buffer is fixed, the ``make clock-tree``: placement
+      and the first buffer of the forwarded path            forwarded path and the strip buffers         check and the displacement of
+      are planned at one point (2 um east of the            included, in a stated order with the sink    each hand-placed buffer (not
+      mux on the trunk's row), as are each strip            tree first. Each takes the orientation of    yet run)
+      buffer and the buffer of its strip's gates.           the row that it is snapped to
+      A fixed buffer is neither moved nor flipped
+      by legalization, so one placed R0 on a
+      flipped row would have its rails reversed
+R4-4  Plan, Clocks describes a trunk on            low      Plan, Clocks states the minimum-width trunk  reading of plan, Clocks
+      double-width M6, branches from one point at           with a repeater about every 101 um, the      against the clock tree report
+      each column's centre, and a slice wait                buffers fixed on their planned sites before
+      bounded only by the deepest sinks 20 ps               legalization, the three drivers of each
+      under the insertion limit. The trunk is               column and their loads, and the rule that a
+      minimum-width M6 with a free track on each            slice step is taken only while the predicted
+      side, each column would have its own drivers          routed pin stays at or under 285 ps
+      for the north slices, the south slices and
+      the strip, and C3 adds a pin rule
+===== ============================================ ======== ============================================ ==============================
+
+Checked without a fault: the stage lengths, which with the root 2 um east of
+the mux, the repeater at 146.9 um, the centre at 247.75 um and the columns'
+pins at 158.9 and 336.7 um come to 100.9, 100.9, 88.9 and 88.95 um. The centre
+net still carries the feed of the east gates, about 95 um beyond column B, so
+it stays near 270 um long, while each column's own segment is 89 um. The two
+slice drivers of a column match at both corners once the strip buffer is off
+them, because they are the same cell side by side on one net, and the middle
+channel (189.54 to 201.42 um) puts the near pins 5.94 um and the far pins
+(94.77 and 296.19 um) 100.71 um from the trunk's row on either side. A step
+keeps them equal, since each delay buffer drives the same 2.3 fF input from a
+site within a few um. The channel has 44 rows, of which 36 remain outside the
+1.08 um halos. A BUFx16f is 1.188 um wide and a tap 0.108 um, one every 25 um
+a row, so a planned site meets a tap in about one row in twenty and the next
+free site is at most 1.3 um away. Three drivers take 3.6 um of one row.
+Columns A and B get equal segments from the centre. Today column B's pins
+average 315.9 ps and column A's 327.0 ps, with column A's buffer and segment
+the longer. With C3 and the present offset, whose spread was 59 to 80 ps, a
+step cannot carry a pin over 300 ps, and a pin of at most 285 ps with 239 ps
+inside the slice keeps the deepest sink at 524 ps, so the plan's sink rule
+never binds.
+
+The present slice path holds about 159 ps of wire delay (12, 61, 49 and 37 ps)
+out of 321 ps. Cell delays at FF are about 0.6 of those at SS for both the
+BUFx16f SLVT and the BUFx4 LVT, and one set of extraction rules serves both
+corners, so at FF the slice pins come about 60 ps behind a group balanced with
+cells at SS. A first-order RC estimate (18 ohm/um, 0.2 fF/um) takes about
+90 ps of that wire out of the new path, which leaves a lag near 25 ps. Hold
+from the top into the slices gains about 35 ps and hold from the slices into
+the top loses as much, and both are repaired again on the new tree with the FF
+scene loaded. The same estimate makes the routed gain larger than the 40 to
+60 ps expected, which is why R4-2 asks for the offset to be measured again.
+Whether the router shares column B's segment with the feed of the east gates,
+which would make column B later than A, was not checked and must show in the
+first extracted run.
+
+The change was built with the fixes of R4-1 and R4-3, and with the second
+half of R4-2: the routed balance lets the slices wait under the same 285 ps
+rule (run 20 of the run record Top closure). On that layout the slices' pins
+came 255.3 to 285.1 ps, skew over every sink 89.4 ps and the latest sink
+519.4 ps (``make clock-tree``). The first half of R4-2 was measured: the
+latest extracted pin came 49 ps after its global-route estimate (288.9
+against 239.6 ps in the flow), against the 70 ps that the flow still assumes,
+so the pin rule holds about 20 ps in hand until a second build confirms the
+new figure. Column B's pins came 25 ps after column A's.

@@ -194,11 +194,17 @@ Clock       Source               Period   Use
 =========== ==================== ======== =====================================
 
 A clock mux beside the PLL selects ``scan_clk`` when ``test_mode`` is 1. It
-drives two paths. One is a dedicated path of SLVT buffers on double-width M6
-along the middle channel to ``hb_clk``, with a short branch to ``tp_clk``. The
-other is the sink tree: a root buffer, a trunk on double-width M6 along the
-middle channel, and branches on M7 to the slices' clock pins at each column's
-centre. The top's own flip-flops are balanced to the slices' sinks.
+drives two paths. One is a dedicated path of SLVT buffers on minimum-width M6
+with a free track on each side, along the middle channel to ``hb_clk``, with a
+short branch to ``tp_clk``. The other is the sink tree: a root buffer, a trunk
+on the same M6 wire along the middle channel with a repeater about every
+101 um, and a centre buffer between the columns. The centre buffer feeds three
+drivers at each column's clock pin line: one for the two slices north of the
+trunk, one for the two south of it, and one for the strip's registers. Each
+slice driver reaches one pin beside the channel and one 100 um away on M7.
+Every hand-placed clock buffer is fixed on a free site at its planned point
+before legalization, the sink tree first, so that the placed cells make way
+for it. The top's own flip-flops are balanced to the slices' sinks.
 
 The top's flip-flops fall into groups, one behind each clock gate and one for
 the free-running flip-flops of each strip. Each group is balanced three times. After
@@ -207,12 +213,14 @@ group's mean arrival to the slices' sinks (the slice's pin arrival plus the
 clock tree path of its timing view), on wires estimated from the placement.
 After global routing the groups are measured again on the global routes. A
 late group gives back delay buffers, the slices wait for groups that stay late
-as long as their deepest sinks stay 20 ps under the insertion limit, and early
-groups take more delay buffers. Hold is repaired only after that. From the
+as long as their predicted routed pins stay at or under 285 ps and their
+deepest sinks under the insertion limit, and early groups take more delay
+buffers. Hold is repaired only after that. From the
 tree on, the clock tree's cells are held in place, so that no later
 legalization moves a clock sink and its wires. Once routed and extracted,
 the groups are measured a third time and brought to the slices' sinks on
-the extracted wires in the same way, since the groups near the root come
+the extracted wires in the same way, the slices again waiting for late groups
+under the same pin rule, since the groups near the root come
 about 70 ps earlier routed than on the global routes; the delay buffers
 added there are placed, routed and extracted before the last repair.
 
