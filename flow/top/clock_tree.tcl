@@ -177,15 +177,21 @@ lappend trunk_nets $net
 set centre_net $net
 
 # column branches
-# Each column buffer drives the clock pins of its four slices, two of them
-# across the next rows on M7.
+# Each column has three drivers side by side on the centre net: one for the
+# two slices north of the trunk, one for the two south of it, and one for the
+# strip's registers. Each slice driver has one pin beside it and one across
+# the next row on M7.
 foreach column {0 1} {
-  set column_net($column) [clock_buffer clock_column_$column $trunk_buffer $column_x($column) $trunk_y $net]
-  set column_driver($column) [lindex $hand_buffers end]
-  lappend trunk_nets $column_net($column)
+  foreach part {north south strip} {
+    set column_net($column,$part) [clock_buffer clock_column_${column}_$part $trunk_buffer \
+      $column_x($column) $trunk_y $net]
+    lappend trunk_nets $column_net($column,$part)
+  }
 }
 foreach iterm $slice_pins {
-  $iterm connect $column_net([expr {[lindex [box_centre [$iterm getBBox]] 0] > $centre_x}])
+  lassign [box_centre [$iterm getBBox]] pin_x pin_y
+  set part [expr {$pin_y > $trunk_y ? "north" : "south"}]
+  $iterm connect $column_net([expr {$pin_x > $centre_x}],$part)
 }
 
 # strips
@@ -198,7 +204,7 @@ set gate_feed(west) $root_net
 set gate_feed(east) $centre_net
 set leaf_nets {}
 foreach side {west east} column {0 1} {
-  set leaf($side) [clock_buffer clock_strip_$side $leaf_buffer $strip_x($side) $trunk_y $column_net($column)]
+  set leaf($side) [clock_buffer clock_strip_$side $leaf_buffer $strip_x($side) $trunk_y $column_net($column,strip)]
   set group_driver($side) [lindex $hand_buffers end]
   set gates($side) [clock_buffer clock_gates_$side $leaf_buffer $strip_x($side) $trunk_y $gate_feed($side)]
   lappend leaf_nets $leaf($side) $gates($side)
@@ -230,6 +236,21 @@ foreach iterm $top_sinks {
 }
 
 # legalized and held
+# The hand-built buffers are fixed on free sites at their planned points
+# before legalization, so that the placed cells make way for them. Legalized
+# with the rest, they moved up to 41 um, and the trunk's routed wires grew to
+# nearly twice their planned length. The sink tree takes its sites first.
+set forward_buffers {}
+foreach inst $hand_buffers {
+  if {[string match clock_forward_* [$inst getName]]} {
+    lappend forward_buffers $inst
+  } else {
+    hold_on_site $inst
+  }
+}
+foreach inst $forward_buffers {
+  hold_on_site $inst
+}
 global_connect
 detailed_placement
 foreach inst $hand_buffers {
@@ -317,8 +338,8 @@ set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set natural [list [slice_arrival] [tcl::mathfunc::min {*}[dict values $arrivals]] $latest]
 while {[slice_arrival] + [mean $internal] + $step / 2 < $latest && [slice_delay_allowed $internal]} {
   set before [slice_arrival]
-  foreach column {0 1} {
-    delay_before $column_driver($column)
+  foreach driver [column_drivers] {
+    delay_before $driver
   }
   estimate_parasitics -placement
   incr slice_delays

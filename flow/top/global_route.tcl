@@ -92,8 +92,8 @@ set means [lmap spread [dict values [group_spread $groups]] {lindex $spread 0}]
 set latest [lindex [lsort -real $means] [expr {int(0.95 * ([llength $means] - 1))}]]
 set slice_delays 0
 while {[slice_arrival] + [mean $internal] < $latest - $delay_step / 2 && [slice_delay_allowed $internal]} {
-  foreach column {0 1} {
-    delay_before [[ord::get_db_block] findInst clock_column_$column]
+  foreach driver [column_drivers] {
+    delay_before $driver
   }
   incr slice_delays
   estimate_parasitics -global_routing

@@ -119,8 +119,11 @@ proc iterm_centre {iterm} {
 # Nets between the west strip's halves pass the PLL in the corridor beside
 # its keep-out. Repeaters on them, halfway or just north and south of the
 # corridor, left 8 and 17 router markers (shorts, spacing) at its corners,
-# where the router could not bring back all the wires it took up, so these
-# nets keep their wires, and a weak buffer that drives one is made stronger.
+# where the router could not bring back all the wires it took up. These nets
+# are routed again on M4 to M7 instead, whose wires have half the resistance
+# of M2 and M3 (one such net went from 342.4 to 210.8 ps at its loads), and a
+# weak buffer that drives one is made stronger.
+set passing_layers M4-M7
 set pll_box [[[ord::get_db_block] findInst u_pll] getBBox]
 set corridor_east [dbu $west_strip]
 set corridor_south [expr {[$pll_box yMin] - [dbu $corridor_reach]}]
@@ -197,7 +200,17 @@ dict for {name slew} $held_slow {
     incr held_resized
   }
 }
-if {$repeaters + [llength $resized] > 0} {
+if {[llength $passing] > 0} {
+  # the hook that keeps the trunk's nets to their layers serves any net
+  run_hook clock_trunk_layers $passing $passing_layers
+  foreach name $passing {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+if {$repeaters + [llength $resized] + [llength $passing] > 0} {
   run_hook edits_route $route_args $rcx_rules
 }
 extract_for_timing
@@ -221,6 +234,35 @@ set spef [extract_for_timing]
 read_sdc $::env(TOP_SDC_FUNC)
 add_shift_scenes $spef eco_after
 set shift_after [scene_slacks]
+
+# hold into the slices
+# Sign-off times a slice by its timing view, which read hold into a slice
+# input 13 ps tighter than this session did (u_slice_3/rec_data[126]: +10.2 ps
+# here, -3.1 ps in sign-off). An input under its own margin at FF gets a
+# buffer before the pin where setup at SS can pay for one.
+set slice_hold_margin 25.0
+set slice_hold_buffer BUFx2_ASAP7_75t_R
+set slice_hold_fixed {}
+run_hook edits_begin
+foreach pin [get_pins -of_objects [get_cells u_slice_*] -filter "direction == input"] {
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {$hold < $slice_hold_margin && $setup > 60.0 && ![string match */clk [get_full_name $pin]]} {
+    set name [get_full_name $pin]
+    set index [llength $slice_hold_fixed]
+    insert_buffer -load_pins [list $name] -buffer_cell $slice_hold_buffer \
+      -buffer_name slice_hold_$index -net_name slice_hold_net_$index
+    lappend slice_hold_fixed [format "%s %.1f" $name $hold]
+  }
+}
+if {[llength $slice_hold_fixed] > 0} {
+  run_hook edits_route $route_args $rcx_rules
+}
+file delete $spef
+set spef [extract_for_timing]
+read_sdc $::env(TOP_SDC_FUNC)
+add_shift_scenes $spef eco_slices
+set slices_after [scene_slacks]
 file delete $spef
 set after_cells [llength [[ord::get_db_block] getInsts]]
 
@@ -233,13 +275,14 @@ check_supply_pins
 set report [open $report_dir/route_eco.rpt w]
 puts $report "as repaired on the extracted routes, func\n$before\n"
 puts $report "[llength $candidates] hold buffers on failing setup paths, [llength $taken] taken out, func\n$after_removal\n"
-puts $report [format "%d nets with a load over %.0f ps at SS (worst %.1f ps), %d repeaters, %d nets past the PLL left, %d of their drivers made stronger; then %d such nets (worst %.1f ps), func" \
+puts $report [format "%d nets with a load over %.0f ps at SS (worst %.1f ps), %d repeaters, %d nets past the PLL routed again on $passing_layers, %d of their drivers made stronger; then %d such nets (worst %.1f ps), func" \
   [dict size $slow] $slew_target $slew_before $repeaters [llength $passing] [expr {[llength $resized] - $held_resized}] \
   [dict size $slow_after] $slew_after]
 puts $report [format "with the case analysis of scan_en and test_mode lifted, %d nets over %.0f ps (worst %.1f ps), %d drivers made stronger; then %d such nets (worst %.1f ps)" \
   [dict size $held_slow] $slew_target $held_before $held_resized [dict size $held_after] $held_worst_after]
 puts $report "$after_repeaters\n"
 puts $report "both modes before the hold round\n$shift_before\n\nboth modes after\n$shift_after\n"
+puts $report "[llength $slice_hold_fixed] slice inputs under $slice_hold_margin ps of hold given a buffer, both modes after\n$slices_after\n[join $slice_hold_fixed \n]\n"
 puts $report "instances $before_cells before, $after_cells after"
 puts $report "\ntaken out:\n[join $taken \n]"
 close $report

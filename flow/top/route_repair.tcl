@@ -40,8 +40,31 @@ set target [expr {[slice_arrival] + [mean $internal]}]
 run_hook edits_begin
 set added 0
 set removed 0
+
+# Where the latest groups still come after the slices' sinks, the slices wait
+# for them by whole delay steps before every column driver, as far as their
+# latest extracted pin, one step later each time, stays under the pin limit
+# less its margin.
+set means [lmap spread [dict values $spread_before] {lindex $spread 0}]
+set latest [lindex [lsort -real $means] [expr {int(0.95 * ([llength $means] - 1))}]]
+set pin [latest_slice_pin]
+set slice_delays 0
+while {$target + $delay_step / 2 < $latest && $pin + $delay_step <= $slice_pin_limit - $slice_pin_margin &&
+       $pin + $delay_step + [lindex $internal 1] <= $insertion_limit} {
+  foreach driver [column_drivers] {
+    delay_before $driver
+    incr added
+  }
+  set pin [expr {$pin + $delay_step}]
+  set target [expr {$target + $delay_step}]
+  incr slice_delays
+}
 dict for {group spread} $spread_before {
-  set count [expr {int(round(($target - [lindex $spread 0]) / $delay_step))}]
+  set mean [lindex $spread 0]
+  if {$group in {west east}} {
+    set mean [expr {$mean + $slice_delays * $delay_step}]
+  }
+  set count [expr {int(round(($target - $mean) / $delay_step))}]
   set driver [group_driver $group]
   for {set i 0} {$i < min($count, $max_delay_buffers)} {incr i} {
     delay_before $driver
@@ -65,8 +88,8 @@ extract_for_timing
 read_sdc $::env(TOP_SDC_FUNC)
 set spread_after [group_spread $groups]
 write_group_report $report_dir/clock_groups_route_repair.rpt \
-  [format "clock groups of the top, late arrival at SS in ps on the extracted routes, before and after %d delay buffers were added and %d taken out; target %.1f ps" \
-    $added $removed $target] \
+  [format "clock groups of the top, late arrival at SS in ps on the extracted routes, before and after %d delay buffers were added and %d taken out; %d delays before each column driver, slice pins then %.1f ps at the latest; target %.1f ps" \
+    $added $removed $slice_delays [latest_slice_pin] $target] \
   [list $spread_before $spread_after]
 set balanced [corner_slacks]
 

@@ -87,6 +87,10 @@ set max_delay_buffers 12
 set insertion_limit 595.0
 set slice_pin_limit 300.0
 
+# The routed offset below was off by up to 20 ps between runs, so the slices
+# are delayed only while their predicted pin stays this far under the limit.
+set slice_pin_margin 15.0
+
 # Routed and extracted, the slices' clock pins came 59 to 80 ps later than the
 # placement and global-route estimates (run record Top closure).
 set clock_route_offset 70.0
@@ -378,9 +382,81 @@ proc latest_slice_pin {} {
 # their deepest sink behind it, stay under the specification's limits once the
 # routed wires add what they added in the last runs.
 proc slice_delay_allowed {internal} {
-  global delay_step clock_route_offset slice_pin_limit insertion_limit
+  global delay_step clock_route_offset slice_pin_limit slice_pin_margin insertion_limit
   set pin [expr {[latest_slice_pin] + $clock_route_offset + $delay_step}]
-  return [expr {$pin <= $slice_pin_limit && $pin + [lindex $internal 1] <= $insertion_limit}]
+  return [expr {$pin <= $slice_pin_limit - $slice_pin_margin && $pin + [lindex $internal 1] <= $insertion_limit}]
+}
+
+# the drivers of both columns, for the slices and the strips
+proc column_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_column_[01]_(north|south|strip)$} [$inst getName]]} {
+      lappend drivers $inst
+    }
+  }
+  return $drivers
+}
+
+# A hand-built buffer is fixed on the free site nearest its planned point, in
+# its own row or the next ones. Taps, macros and buffers already fixed count
+# as taken.
+proc hold_on_site {inst} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [$inst getLocation] x y
+  set window [expr {20 * $height}]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box yMax] > $y - $window && [$box yMin] < $y + $height + $window &&
+        [$box xMax] > $x - $window && [$box xMin] < $x + $width + $window} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$distance > $window || [$box xMin] > $x + $window || [$box xMax] < $x - $window} {
+      continue
+    }
+    lappend candidates [list $distance $row]
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set row [lindex $candidate 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set row_y [$box yMin]
+    set first [expr {int(round(double($x - [$box xMin]) / $site))}]
+    for {set step 0} {$step < 400} {incr step} {
+      foreach offset [list $step [expr {-$step}]] {
+        set site_x [expr {[$box xMin] + ($first + $offset) * $site}]
+        if {$site_x < [$box xMin] || $site_x + $width > [$box xMax]} {
+          continue
+        }
+        set free 1
+        foreach other $taken {
+          lassign $other x0 y0 x1 y1
+          if {$site_x < $x1 && $site_x + $width > $x0 && $row_y < $y1 && $row_y + $height > $y0} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $site_x $row_y
+          $inst setPlacementStatus FIRM
+          return
+        }
+      }
+    }
+  }
+  stop_flow "no free site near [$inst getName]"
 }
 
 proc slice_arrival {} {
