@@ -28,6 +28,11 @@ top_closure run 7       d8c0267 top       global    +5.5      0         +10.2 FF
 top_closure run 7       d8c0267 top       routed    -98.5     -2,829    +2.3 FF  0     2          99,636 cells
 release_1_0             fb8c863 top       routed    -262.9    -24,400   -11.7 FF 0     0          102,752 cells
 release_1_0             fb8c863 slice     routed    +20.8     0         +11.0 FF 0     0          23,267 cells
+top_closure run 16      a676b97 top       routed    +0.8      0         +10.1 FF 0     0          flow
+closure run             6c07b44 top       routed    +2.2      0         +6.0 FF  0     0          sign-off, whole
+top_closure run 18      1231260 top       routed    +3.5      0         +6.0 FF  0     n/a        sign-off, --only
+top_closure run 20      trial   top       routed    +10.8     0         -3.1 FF  0     n/a        sign-off, --only
+top_closure run 21      2302cee top       routed    +10.8     0         +0.3 FF  0     n/a        sign-off, --only
 ======================= ======= ========= ========= ========= ========= ======== ===== ========== ===================
 
 The slice_backend row is the sign-off command's own figure on the routed,
@@ -43,4 +48,6 @@ parasitics (SS setup, FF hold). The top_closure rows are the flow's own
 figures of the runs in that record, after the repair on the extracted routes
 (run 5 with the group aims that went in at 07608b4). The release_1_0 rows are
 the sign-off command's figures of the release run (top: SS setup, worst FF
-hold in shift; TNS is its sum over missing endpoints).
+hold in shift; TNS is its sum over missing endpoints). The closure run and
+runs 18 to 21 give the sign-off command's figures of a whole run or of
+``--only slack,electrical``, as marked.

@@ -112,6 +112,21 @@ Run Commit    What the reports showed                               Fix
               230 ps: 8 router markers at the PLL's corners, where  buffers that drive them are made stronger
               the nets between the west strip's halves pass it;
               moved just north or south of it: 17 markers
+18  1231260   ``--only slack,electrical``: slack passes (+3.5 ps,   the clock trunk change below, reviewed before it
+              +6.0 ps), 4 pins over 320 ps on one net past the PLL  was built (design review, R4)
+              (334.7 ps); slice pins 315 to 331 ps (own check)
+19  trial     the nets past the PLL routed again on M4 to M7: all   on the new tree all 33 are routed again; the
+    on 18     32 at once left 16 shorts and stopped extraction;     ECO's layer rule is judged there
+              only the 2 over 300 ps with strong drivers: clean,
+              worst 291.5 ps in the flow
+20  trial     trunk buffers fixed on their sites, three drivers a   the ECO gives each slice input under 25 ps of
+              column, nets past the PLL on M4 to M7: flow +9.5 ps   hold at FF a buffer where setup can pay for it
+              SS, +3.3 ps shift FF; sign-off electrical passes,
+              hold -3.1 ps at FF on one slice input
+              (``u_slice_3/rec_data[126]``, +10.2 ps in the flow)
+21  2302cee   the ECO buffers 18 slice inputs under 25 ps of hold:  a whole sign-off run of this layout
+              sign-off slack passes (setup +10.8 ps, hold +0.3 ps),
+              electrical passes (``--only slack,electrical``)
 === ========= ===================================================== =====================================================
 
 Hold for shift against setup for func
@@ -216,3 +231,75 @@ The route ECO of commit 1231260 (scan enable drivers made stronger) was
 judged on its own layout with ``--only slack,electrical``: slack passes (setup
 +3.5 ps, hold +6.0 ps), electrical 4 pins over at each corner (worst 334.7 ps
 at SS, one net past the PLL). No whole run of that layout was made.
+
+Clock trunk held on its sites
+-----------------------------
+
+On the layout of 1231260 the slices' clock pins came 313 to 329 ps at SS
+(flow timing, routed and extracted). Legalization had moved the hand-placed
+trunk buffers up to 41 um from their planned points (the repeater 41 um west,
+the column buffers 31 and 28 um outward), so the trunk's nets routed 192 and
+351 um where 102 and 178 um were planned, and the column A buffer was fed from
+the centre 128 um back to the west. Along the path to ``u_slice_0/clk``:
+
+=================== ============= ==========
+Pin                 Arrival (ps)  Slew (ps)
+=================== ============= ==========
+``clock_root/Y``    53.2          23.2
+``clock_trunk_1/A`` 65.4          42.6
+``clock_centre/A``  151.6         181.4
+``clock_column_0/A`` 241.0        155.9
+``u_slice_0/clk``   329.1         153.2
+=================== ============= ==========
+
+The tree was changed after a review (design review, R4): every hand-placed
+buffer is fixed on a free site at its planned point before legalization, each
+column has a driver for its north slices, one for its south slices and one for
+its strip, and the slices wait for late groups only while their predicted
+routed pin stays at or under 285 ps, on the extracted routes too. The own
+checks and ``signoff --only`` runs of run 20 (its own build folder):
+
+================================ ================== ==================
+Figure                           1231260 (run 18)   run 20
+================================ ================== ==================
+slice pins (own clock check)     315.3 to 331.0 ps  255.3 to 285.1 ps
+skew over every sink             79.7 ps            89.4 ps
+latest sink                      590.3 ps           519.4 ps
+``hb_clk``                       248.8 ps           254.4 ps
+sign-off setup, func SS          +3.5 ps            +10.8 ps
+sign-off hold, FF                +6.0 ps            -3.1 ps
+sign-off electrical              4 pins over        pass
+flat timing, hold at FF          -6.5 ps            +10.2 ps
+flat timing, setup at SS         +9.0 ps            +10.1 ps
+slice budgets, setup / hold      8 / 1 of 26        7 / 0 of 26
+foreign wires in the PLL ring    1 net              6 wires
+================================ ================== ==================
+
+The first two rows of 1231260 come from the closure run's own checks (layout
+of 6c07b44, which differs from 1231260 only in the route ECO). Run 20's hold
+miss lies on a slice input, where sign-off's timing view of the slice reads
+13 ps less hold slack than the flow, so the ECO now gives the slice inputs a
+margin of their own (run 21). The routed offset of the slices' pins fell from
+59 to 80 ps to 49 ps, while the flow still assumes 70 ps.
+
+The nets past the PLL, routed again on M4 to M7, took 6 wire pieces of two
+nets into the openings that the ring keeps for the PLL's pins (own layout
+check); the openings admit any net, and this stays listed. The same rule on
+the layout of 1231260 left 16 shorts (run 19), so it depends on the
+corridor's load and is judged on each build by the router's markers.
+
+Run 21 (commit 2302cee) differs from run 20 only in the route ECO, which put
+a buffer before the 18 slice inputs under 25 ps of hold at FF. Its
+``signoff run signoff/wae_top.toml --only slack,electrical``::
+
+    PASS  slack        45 of 45 items passed
+    FAIL  electrical   13 of 14 items passed
+          fail pending/*: nothing fails under the pending row wae_top:electrical: remove the row
+    figures: period_ns=10 setup_slack_ns=0.010789 hold_slack_ns=0.000344
+
+The pending row of electrical has since been removed. ``--only clocks`` passed
+13 of 13 items on run 20, and the own checks above are those of run 20. No
+whole sign-off run of runs 20 and 21 was made: DRC, LVS, IR drop, crossings,
+routing and the rest were last run on the layout of 6c07b44, and the layout
+measures, clock tree, flat timing and budgets were not run again on run 21.
+

@@ -11,17 +11,15 @@ hardened copies of the partition `wae_slice`, 64 SRAM macros in all.
 
 The design is not signed off. Release 1.0 (tag `v1.0`) was built and judged
 at commit fb8c863 (`runs/release_1_0.rst`). The RTL is frozen at commit
-b1603e9. The slice's whole sign-off run ends SIGNOFF PASS. The top's
-closure run (whole run of the layout of commit 6c07b44, `runs/top_closure.rst`)
-passes setup (+2.2 ps at SS), hold (+6.0 ps at FF, shift), the port
-registers' clock check, IR drop (1.25%), crossings, DRC, LVS and routing;
-its verdict reads SIGNOFF FAIL because the pending rows of slack and clocks
-had not yet been removed and the slice's own run lay in another folder
-(levels), and electrical stays open (19 pins over the slew limit; 4 with
-the route ECO of the following commit, judged by `--only slack,electrical`).
-Every miss stands in `signoff/pending` with its best figure and cause. The
-figures in the table below are those of release 1.0 unless the closure run
-record gives newer ones.
+b1603e9. The slice's whole sign-off run ends SIGNOFF PASS. The top's last
+whole run (closure run, layout of commit 6c07b44, `runs/top_closure.rst`)
+passed setup, hold, the port registers' clock check, IR drop (1.25%),
+crossings, DRC, LVS and routing, with electrical open. The layout of commit
+2302cee (run 21 of the same record), with the reworked clock trunk and route
+ECO, passes sign-off's slack (setup +10.8 ps at SS, hold +0.3 ps at FF) and
+electrical checks by `--only`; no whole run of it was made yet. Every miss
+stands in `signoff/pending` with its best figure and cause. The figures in
+the table below are those of release 1.0 unless a row names a newer run.
 
 The specification's clock insertion and skew are measured from `CLKOUT` over
 the sinks of both levels by the own clock-tree check (`make clock-tree`),
@@ -45,15 +43,15 @@ names another run.
 | Slice setup, SS / hold, FF (sign-off) | at least 0 | +20.8 ps / +11.0 ps | release |
 | Slice clock latency from pin / skew | 250 ps / 100 ps | 189 ps / 33 ps | release |
 | Slice IR drop | 1% | 0.91% | release |
-| Top setup, SS / hold, FF (sign-off) | at least 0 | -262.9 ps / met in func, -11.7 ps in shift (miss) | release |
-| Flat setup, SS / hold, FF, both levels | at least 0 | -283.8 ps / -1.6 ps (miss) | release, make flat-timing |
-| Insertion from `CLKOUT` / skew, flat | 595 ps / 100 ps | 546.0 ps / 158.5 ps (skew miss) | release, make clock-tree |
-| Forwarded clocks `tp_clk` / `hb_clk` | 150 ps each | 91.7 ps / 237.0 ps (`hb_clk` miss) | release, make clock-tree |
-| Slices' internal latency / clock pins | 250 ps / 300 ps | 236.7 to 238.6 ps / 297.9 to 308.4 ps (six pins miss) | release, make clock-tree |
-| Port registers from their mean | 50 ps | 62.4 ps at SS (538 of 2,819 over), 57.5 ps at TT, 54.1 ps at FF (miss) | release |
+| Top setup, SS / hold, FF (sign-off) | at least 0 | +10.8 ps / +0.3 ps | top_closure run 21, 2302cee, `--only slack,electrical` |
+| Flat setup, SS / hold, FF, both levels | at least 0 | +10.1 ps / +10.2 ps | top_closure run 20, make flat-timing |
+| Insertion from `CLKOUT` / skew, flat | 595 ps / 100 ps | 519.4 ps / 89.4 ps | top_closure run 20, make clock-tree |
+| Forwarded clocks `tp_clk` / `hb_clk` | 150 ps each | 93.8 ps / 254.4 ps (`hb_clk` miss) | top_closure run 20, make clock-tree |
+| Slices' internal latency / clock pins | 250 ps / 300 ps | 225.5 to 226.6 ps / 255.3 to 285.1 ps | top_closure run 20, make clock-tree |
+| Port registers from their mean | 50 ps | met (sign-off clocks, 13 of 13 items) | top_closure run 20, `--only clocks` |
 | SLVT share, both levels | at most 35% of cells | 2.2% (top 4.3%, slice 1.0%) | release, make layout-measure-final |
-| PLL keep-out | no foreign cell or wire below M8 | clean | release, make layout-measure-final |
-| Top IR drop | 2% per rail, 2% `VDD_PLL` | 1.75% `VDD`, 1.61% `VSS`, 0.49% `VDD_PLL` | release |
+| PLL keep-out | no foreign cell or wire below M8 | no cell; 6 wire pieces of two nets in the pin openings (miss) | top_closure run 20, make layout-measure-final |
+| Top IR drop | 2% per rail, 2% `VDD_PLL` | 1.25% | closure run, 6c07b44 |
 | Slice die / top die | `die_area_um2` goals | 165.780 x 82.890 um / 443.502 x 390.960 um | release |
 
 The run records are in `runs/`, and the sign-off command's figures of each
@@ -61,28 +59,18 @@ whole run in `runs/signoff.csv`.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure, and the run records
-`runs/top_closure.rst` and `runs/release_1_0.rst` give the causes and the
-attempts.
+The misses stand in `signoff/pending` with their figures, and the run record
+`runs/top_closure.rst` gives the causes and the attempts.
 
-- Top setup at SS, -262.9 ps on 434 endpoints: the slices' acknowledgement
-  outputs reach the ack merge's output registers, fenced at the ack pins on the
-  west edge, across up to 420 um; the core reset synchronizer misses
-  `hb1_wr_valid` by 17.3 ps.
-- Top shift hold at FF, -11.7 ps on 3 endpoints from the scan ports into the
-  slices' chains.
-- Clock tree: skew 158.5 ps over both levels, six slice clock pins at 301.7
-  to 308.4 ps, and port register skew, since the trunk's routed delay exceeds
-  its global-route estimate by 60 to 100 ps.
-- `hb_clk` at 237.0 ps against 150 ps after three attempts (best 234.5 ps on
+- A whole sign-off run of the layout of 2302cee (only slack, electrical and
+  clocks were run on it or its predecessor run 20).
+- `hb_clk` at 254.4 ps against 150 ps after three attempts (best 234.5 ps on
   minimum-width M6; a 0.16 um M6 trunk broke the layer's on-grid rules; closer
   repeaters were slower).
-- Electrical: two pins over the 320 ps slew limit on long rebuffered nets;
-  `ref_clk` has no port buffer.
-- Crossings: the last scan chain ends on a `ref_clk` flip-flop, whose path to
-  `scan_out[15]` is an unlisted crossing in the functional mode.
-- Slice port budgets: 14 of 26 ports take more than 650 ps outside the slice
-  at SS, three miss the 0 ps hold budget at FF (`make budgets`).
+- PLL keep-out: 6 wire pieces of two nets routed again on M4 to M7 lie in the
+  openings of the ring that are left for the PLL's pins.
+- Slice port budgets: 7 of 26 ports take more than 650 ps outside the slice
+  at SS (`make budgets`); hold budgets are met.
 
 ## Layout
 
