@@ -10,9 +10,10 @@ Crevasse-WAE interface document, and the structure and its budgets in the
 Crevasse-WAE design plan. These notes give what the chip needs to place, power,
 clock and time the block.
 
-The design is not signed off, and its open items are listed at the end.
-Figures marked * are those of the release run of release 1.0 (commit
-fb8c863, run record Release 1.0).
+Both levels read SIGNOFF PASS in their last whole sign-off runs; the
+project's own checks that still miss are listed at the end. Figures marked *
+are those of the top's layout of commit 2302cee (run 21 of the run record Top
+closure).
 
 Outline and pins
 ----------------
@@ -64,22 +65,22 @@ Clock        Source                 Period   Insertion from ``CLKOUT``  Use
                                                                         registers
 ``scan_clk`` input port             10 ns                               every flip-flop while
                                                                         ``test_mode`` is 1
-``tp_clk``   output, ``clk_core``   1.000 ns 91.7 ps at the port*       transport, west
-``hb_clk``   output, ``clk_core``   1.000 ns 237.0 ps at the port*      host bridge, east
+``tp_clk``   output, ``clk_core``   1.000 ns 93.8 ps at the port*       transport, west
+``hb_clk``   output, ``clk_core``   1.000 ns 254.4 ps at the port*      host bridge, east
 ============ ====================== ======== ========================== ==========================
 
 Budgets at the ports count from the mean arrival of ``clk_core`` at the block's
 registers, so the transport's and the host bridge's trees must balance their
-registers to that mean. At the slow corner the mean arrival is 429.5 ps*
-after ``CLKOUT`` (``wae_top_ss_clock.txt`` of the release views), and every
+registers to that mean. At the slow corner the mean arrival is 436.0 ps*
+after ``CLKOUT`` (``wae_top_ss_clock.txt`` of the views of that layout), and every
 port register must lie within 50 ps of it. A neighbour therefore inserts about
-338 ps* from the ``tp_clk`` pin, or about 193 ps* from the ``hb_clk`` pin, to
+342 ps* from the ``tp_clk`` pin, or about 182 ps* from the ``hb_clk`` pin, to
 its registers. ``make views`` writes the figures of the built layout at each
 corner into ``wae_top_CORNER_clock.txt``.
 
-The tree of ``clk_core`` reaches any sink at most 546.0 ps* after ``CLKOUT``
-against the limit of 595 ps. The slices' clock pins see it 297.9 to 308.4 ps*
-after ``CLKOUT``, and their own trees add 236.7 to 238.6 ps*. In the functional
+The tree of ``clk_core`` reaches any sink at most 519.4 ps* after ``CLKOUT``
+against the limit of 595 ps. The slices' clock pins see it 255.3 to 285.1 ps*
+after ``CLKOUT``, and their own trees add 225.5 to 226.6 ps*. In the functional
 mode ``test_mode`` and ``scan_en`` must be 0.
 
 Port budgets
@@ -317,29 +318,30 @@ Accuracy of the views
 ``make views-compare`` times the top's SS view in a wrapper with the
 functional budgets, each port delay taken from the reference register's
 arrival in the flat timing, and sets the port slacks beside those of flat
-timing of both levels. On the release layout the inputs agree within 1.5 ps
-at setup and 1.7 ps at hold (4.2 ps on the PLL's control inputs), and the
-outputs read 22 to 36 ps worse in the view, 46 ps at the setup of
-``scan_out``*. Flat timing credits the part of the
-tree that a port register shares with the reference register (24.4 ps at SS
-on ``ack_valid``), which a view can't see, so the view is pessimistic at the
+timing of both levels. On the layout of 2302cee* the inputs agree within
+1.5 ps at setup and 1.7 ps at hold (0.5 ps on the PLL's control inputs), and
+the outputs read 23 to 52 ps worse in the view: about 26 ps on most, 44 ps on
+the outputs of ``hb1_*`` and 51 ps on those of ``hb0_*`` and ``scan_out``.
+Flat timing credits the part of the tree that a port register shares with the
+reference register, which a view can't see, so the view is pessimistic at the
 outputs by about that much.
 
 ``make budgets`` holds each slice port to the 650 ps that the slice leaves
 outside for setup and the 0 ps for hold, worst of the eight slices, with the
-flat slack at the pin beside it. On the release layout 14 of 26 ports take more
-than their budget at SS and three at FF; the worst are below.
+flat slack at the pin beside it. On the layout of 2302cee* 7 of 26 ports take
+more than their budget at SS and none at FF; the misses are below. Each still
+has positive flat slack, since the slices meet their own paths with margin.
 
 ================ ======== ========= ========== =========================== ==========
 Slice port       Corner   Budget    Outside    Worst pin                   Flat slack
 ================ ======== ========= ========== =========================== ==========
-``ack_data``     SS       650 ps    1,036.6 ps ``u_slice_7/ack_data[21]``  -283.8 ps*
-``ack_valid``    SS       650 ps    940.6 ps   ``u_slice_6/ack_valid``     -230.6 ps*
-``rec_data``     SS       650 ps    857.8 ps   ``u_slice_7/rec_data[61]``  -177.3 ps*
-``rec_mask``     SS       650 ps    846.9 ps   ``u_slice_4/rec_mask[11]``  -146.6 ps*
-``ack_take``     SS       650 ps    841.5 ps   ``u_slice_7/ack_take``      -121.5 ps*
-``rec_side``     FF       0 ps      -10.0 ps   ``u_slice_1/rec_side[8]``   +10.3 ps*
-``rec_data``     FF       0 ps      -7.7 ps    ``u_slice_1/rec_data[80]``  +10.0 ps*
+``ack_data``     SS       650 ps    738.5 ps   ``u_slice_4/ack_data[24]``  +33.3 ps*
+``hwr_data``     SS       650 ps    708.2 ps   ``u_slice_3/hwr_data[2]``   +63.1 ps*
+``ack_valid``    SS       650 ps    702.9 ps   ``u_slice_6/ack_valid``     +17.9 ps*
+``gnt_tag``      SS       650 ps    702.8 ps   ``u_slice_7/gnt_tag[6]``    +65.7 ps*
+``gnt_valid``    SS       650 ps    690.7 ps   ``u_slice_1/gnt_valid``     +11.7 ps*
+``rec_data``     SS       650 ps    682.7 ps   ``u_slice_6/rec_data[23]``  +61.6 ps*
+``rec_mask``     SS       650 ps    674.2 ps   ``u_slice_4/rec_mask[0]``   +60.8 ps*
 ================ ======== ========= ========== =========================== ==========
 
 The slices far from the west edge send acknowledgements to, and take records
@@ -352,17 +354,13 @@ Open items
 =========================================== ========================== ==========
 Item                                        Figure                     Limit
 =========================================== ========================== ==========
-setup at SS, top (sign-off)                 -262.9 ps*                 0
-hold at FF in shift, top (sign-off)         -11.7 ps*                  0
-setup at SS, hold at FF, flat               -283.8 ps, -1.6 ps*        0
-``hb_clk`` insertion from ``CLKOUT``        237.0 ps*                  150 ps
-skew over every sink, flat                  158.5 ps*                  100 ps
-slices' clock pins from ``CLKOUT``          six, up to 308.4 ps*       300 ps
-port registers from the mean                62.4 ps*, 538 of 2,819               50 ps
-slew at SS, top                             two pins, up to 787 ps*    320 ps
-unlisted crossing to ``scan_out[15]``       one*                       none
-slice port budgets                          14 at SS, 3 at FF*         none
+``hb_clk`` insertion from ``CLKOUT``        254.4 ps*                  150 ps
+signal wires inside the PLL keep-out ring   6 pieces of two nets, up   none but the
+                                            to 16 nm inside*           PLL's own
+slice port budgets                          7 at SS*                   none
 =========================================== ========================== ==========
 
-Each miss of the top stands with its cause in the sign-off pending list and
-in the run records Top closure and Release 1.0. The slice is signed off.
+Each miss stands with its cause in the sign-off pending list and in the run
+record Top closure. Sign-off's slack, electrical, clock, IR drop, DRC, LVS
+and routing checks pass at both levels: top setup +10.8 ps* at SS, hold
++0.3 ps* at FF, IR drop 1.75%* on VDD.

@@ -33,6 +33,9 @@ closure run             6c07b44 top       routed    +2.2      0         +6.0 FF 
 top_closure run 18      1231260 top       routed    +3.5      0         +6.0 FF  0     n/a        sign-off, --only
 top_closure run 20      trial   top       routed    +10.8     0         -3.1 FF  0     n/a        sign-off, --only
 top_closure run 21      2302cee top       routed    +10.8     0         +0.3 FF  0     n/a        sign-off, --only
+top_closure run 21      2302cee top       routed    +10.8     0         +0.3 FF  0     0          sign-off, whole
+top_closure run 22      trial   top       routed    -74.7     -2,306    -4.0 FF  0     n/a        flow
+top_closure run 23      trial   top       routed    +8.3      0         +9.6 FF  0     n/a        sign-off, --only
 ======================= ======= ========= ========= ========= ========= ======== ===== ========== ===================
 
 The slice_backend row is the sign-off command's own figure on the routed,
@@ -49,5 +52,7 @@ figures of the runs in that record, after the repair on the extracted routes
 (run 5 with the group aims that went in at 07608b4). The release_1_0 rows are
 the sign-off command's figures of the release run (top: SS setup, worst FF
 hold in shift; TNS is its sum over missing endpoints). The closure run and
-runs 18 to 21 give the sign-off command's figures of a whole run or of
-``--only slack,electrical``, as marked.
+runs 18 to 21 and 23 give the sign-off command's figures of a whole run or of
+``--only slack,electrical``, as marked; run 22 gives the flow's figures after
+the route ECO (SS setup, worst FF hold in shift). Run 24 stopped in the route
+ECO and has no row.

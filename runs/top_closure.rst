@@ -124,9 +124,23 @@ Run Commit    What the reports showed                               Fix
               SS, +3.3 ps shift FF; sign-off electrical passes,
               hold -3.1 ps at FF on one slice input
               (``u_slice_3/rec_data[126]``, +10.2 ps in the flow)
-21  2302cee   the ECO buffers 18 slice inputs under 25 ps of hold:  a whole sign-off run of this layout
-              sign-off slack passes (setup +10.8 ps, hold +0.3 ps),
+21  2302cee   the ECO buffers 18 slice inputs under 25 ps of hold:  a whole sign-off run of this layout: SIGNOFF
+              sign-off slack passes (setup +10.8 ps, hold +0.3 ps),  PASS; the PLL ring's via windows admit nets
               electrical passes (``--only slack,electrical``)
+22  trial     via windows over the ring stopped 0.144 um short of   taken back: the ring's openings are closed in the
+    on 21     its east edge (floorplan): no foreign wire in the     route ECO instead, which leaves the routes before
+              ring (own check), but every stage ran again and the   it as they are
+              flow ended at -74.7 ps SS (ingress to ack queue,
+              launch 56 ps after capture) and -4.0 ps shift FF
+23  trial     route ECO: a 10 nm strip of obstruction over the      the whole opening closed round the PLL's own
+    on 21     windows' last track on M5 and M6; sign-off slack      shapes
+              +8.3 ps / +9.6 ps (``--only slack,electrical``,
+              electrical passes), but another net turned between
+              two M4 tracks through an M5 window, 0.26 um inside
+24  trial     route ECO: M4 to M6 closed over the ring but for      taken back; the keep-out stays listed with run
+    on 21     holes 72 nm round the PLL's shapes: 17 to 23 router  21's figure
+              markers at every routing call, 12 nets left touching
+              another net's metal, refused by extraction (RCX-0577)
 === ========= ===================================================== =====================================================
 
 Hold for shift against setup for func
@@ -297,9 +311,86 @@ a buffer before the 18 slice inputs under 25 ps of hold at FF. Its
           fail pending/*: nothing fails under the pending row wae_top:electrical: remove the row
     figures: period_ns=10 setup_slack_ns=0.010789 hold_slack_ns=0.000344
 
-The pending row of electrical has since been removed. ``--only clocks`` passed
-13 of 13 items on run 20, and the own checks above are those of run 20. No
-whole sign-off run of runs 20 and 21 was made: DRC, LVS, IR drop, crossings,
-routing and the rest were last run on the layout of 6c07b44, and the layout
-measures, clock tree, flat timing and budgets were not run again on run 21.
+The pending row of electrical was then removed. ``--only clocks`` passed 13 of
+13 items on run 20.
 
+Whole run of run 21
+-------------------
+
+Whole run of the layout of 2302cee (``signoff run signoff/wae_top.toml -j 8
+--record``, 7,286 s), with the slice's whole run of the frozen RTL in its
+default folder (SIGNOFF PASS: setup +20.8 ps, hold +11.0 ps)::
+
+    PASS  size         43146 cells (at most 1.29e+05), buffers and ties aside; 86000 planned
+    PASS  slack        setup/func/SS +10.789 ps, u_slice_4/gnt_valid to
+                       u_read_check.u_grant_merge.merge_tag_q[4]$_DFF_P_/D
+                       hold/func/FF +6.525 ps, u_distributor.g_slice[3].u_link.link_q[86]
+                       to u_slice_3/rec_data[86]
+                       hold/shift/FF +0.344 ps, hb1_cpl_tag[7] to u_gather_1.cpl_valid_q[0]
+    PASS  electrical   slew/func/SS 0 pins over; worst rebuffer53936/A 0.3 ns (at most 0.32)
+    PASS  clocks       port_skew/func/FF/clk_core 0.04721 ns (at most 0.05), 0 of 2819
+                       port registers over; slew/func/TT 49.242 ps (at most 60)
+    PASS  ir           drop/VDD 1.7544 % (at most 2) at u_slice_6; drop/VSS 1.6073 %
+                       at u_slice_1; drop/VDD_PLL 0.48762 % at u_pll
+    PASS  drc          ran 258 rules; 0 wires, vias or pins of the database missing from the GDS
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      0 of 102789 signal nets open, 0 shorts, 0 violations
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS wae_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The sign-off figures are in ``runs/signoff.csv``. The own checks on the same
+layout (each target of ``make checks``, then ``make views``, ``make budgets``
+and ``make views-compare``, one call each):
+
+======================================= ================================= ==========
+Own check                               Figure                            Verdict
+======================================= ================================= ==========
+clock tree: slice pins                  255.3 to 285.1 ps (limit 300)     pass
+clock tree: skew, insertion             89.4 ps, 519.4 ps                 pass
+clock tree: ``tp_clk`` / ``hb_clk``     93.8 ps / 254.4 ps (limit 150)    fail, listed
+flat timing, func and shift             setup +10.1 ps SS, hold +10.2 ps  pass
+                                        FF (func and shift)
+layout measures, routed                 SLVT 2.9% of 285,443 cells; no    fail, listed
+                                        cell in the ring; 6 wire pieces
+                                        of two nets in it
+layout measures, placed                 no cell in the ring               pass
+scan shift, stitched and routed         both levels                       pass
+four-state                              847 samples                       pass
+views, views against flat timing        largest port difference 51.7 ps   pass
+                                        (the view the more pessimistic)
+slice budgets                           7 of 26 setup (worst ``ack_data``  fail, listed
+                                        738.5 ps at ``u_slice_4``), hold
+                                        met
+======================================= ================================= ==========
+
+Sign-off reads hold +0.3 ps in shift at FF on an input port path
+(``hb1_cpl_tag[7]`` to ``u_gather_1.cpl_valid_q[0]``), where the flow's last
+report gave +3.3 ps and flat timing +10.2 ps (on ``u_gather_0.wr_data[291]``
+to ``u_gather_0.wr_data[35]``). The constraints time the ports from the
+register nearest the mean clock arrival of all registers in the session.
+Sign-off times the slices by their views, so its mean is that of the top's
+16,757 clock pins (reference ``u_distributor.g_slice[4].u_link.link_q[58]``
+at 405.3 ps in shift at FF); flat timing also counts the slices' 47,296
+sinks, which come later by the slices' internal latency, so its inputs
+start later and their hold paths read more slack. This cause is read from
+the constraints; flat timing's reference register was not printed, and the
+flow's last report was not read path by path.
+
+PLL keep-out
+------------
+
+The ring's slots and via windows (plan, Floorplan) are left open for the
+PLL's pins, and the router may use them for any net. In run 21 the route
+ECO's second routing of the nets past the PLL put 6 wire pieces of two nets
+into the M5 and M6 windows at the east edge: the M5 track there runs from
+39.984 to 40.008 um, across the edge at 40.0 um, so a via on it lies 16 nm
+inside. Three attempts followed, each from the database of run 21 or its
+netlist (runs 22 to 24 in the table above). Closing the windows in the
+floorplan kept every foreign wire out, but the whole top ran again and came
+out 84 ps worse in setup. In the ECO alone, a strip over the edge's track
+moved the intrusion to another net, which used a window to change M4
+tracks; closing every opening round the PLL's own shapes put wide
+obstructions beside tracks that routed nets already used, and left 12 nets
+touching another net's metal. The keep-out stays listed with run 21's
+figure. The floorplan fix of run 22 is the one that removes the cause; it
+needs a closure of its own.

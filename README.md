@@ -9,17 +9,18 @@ hardened copies of the partition `wae_slice`, 64 SRAM macros in all.
 
 ![wae_top routed](runs/pictures/wae_top_routed.png)
 
-The design is not signed off. Release 1.0 (tag `v1.0`) was built and judged
-at commit fb8c863 (`runs/release_1_0.rst`). The RTL is frozen at commit
-b1603e9. The slice's whole sign-off run ends SIGNOFF PASS. The top's last
-whole run (closure run, layout of commit 6c07b44, `runs/top_closure.rst`)
-passed setup, hold, the port registers' clock check, IR drop (1.25%),
-crossings, DRC, LVS and routing, with electrical open. The layout of commit
-2302cee (run 21 of the same record), with the reworked clock trunk and route
-ECO, passes sign-off's slack (setup +10.8 ps at SS, hold +0.3 ps at FF) and
-electrical checks by `--only`; no whole run of it was made yet. Every miss
-stands in `signoff/pending` with its best figure and cause. The figures in
-the table below are those of release 1.0 unless a row names a newer run.
+Both levels read SIGNOFF PASS in their last whole sign-off runs: the slice
+on the frozen RTL of commit b1603e9, and the top on its layout of commit
+2302cee (run 21 of the run record Top closure):
+setup +10.8 ps at SS, hold +0.3 ps at FF, electrical, the port registers'
+clock check, IR drop (1.75%), crossings, DRC, LVS and routing all pass. That
+is two whole runs on one build, not yet one `make signoff` call from an empty
+build folder. Three of the project's own checks still miss and stand in
+`signoff/pending` with their best figures and causes: the forwarded clock
+`hb_clk`, six wire pieces of two nets inside the PLL keep-out ring, and 7 of
+the 26 slice port budgets. Release 1.0 (tag `v1.0`) was built and judged at
+commit fb8c863 (`runs/release_1_0.rst`). The figures in the table below are
+those of release 1.0 unless a row names a newer run.
 
 The specification's clock insertion and skew are measured from `CLKOUT` over
 the sinks of both levels by the own clock-tree check (`make clock-tree`),
@@ -36,22 +37,22 @@ names another run.
 | Sustained rate (bench) | at least 1,990 lines per 1,000 cycles | 1,999 | release, slice and top runs |
 | Read-check grant without contention | at most 7 cycles | 6 | release, slice run |
 | Slice size | about 24,000 cells | 16,653 synthesized at `STALL_DEPTH` 24, 23,267 placed and routed | first_synthesis, release |
-| Top size (own cells) | about 17,000 cells | 43,178 synthesized, 102,752 placed and routed | release (top_closure) |
-| Die, both levels | about 209,000 placed cells | 288,888 | release, make layout-measure-final |
+| Top size (own cells) | about 17,000 cells | 43,178 synthesized, 99,307 placed and routed (43,146 without buffers and ties, sign-off size check) | top_closure run 21, 2302cee |
+| Die, both levels | about 209,000 placed cells | 285,443 | top_closure run 21, make layout-measure-final |
 | Mutants caught, all and control | 85% and 70% | slice 100% and 100%, top 96.7% and 95% | bench_and_mutants, release |
 | Coverage, lines and branches | at least 90% | slice 99.7% and 99.3% | release |
 | Slice setup, SS / hold, FF (sign-off) | at least 0 | +20.8 ps / +11.0 ps | release |
 | Slice clock latency from pin / skew | 250 ps / 100 ps | 189 ps / 33 ps | release |
 | Slice IR drop | 1% | 0.91% | release |
-| Top setup, SS / hold, FF (sign-off) | at least 0 | +10.8 ps / +0.3 ps | top_closure run 21, 2302cee, `--only slack,electrical` |
-| Flat setup, SS / hold, FF, both levels | at least 0 | +10.1 ps / +10.2 ps | top_closure run 20, make flat-timing |
-| Insertion from `CLKOUT` / skew, flat | 595 ps / 100 ps | 519.4 ps / 89.4 ps | top_closure run 20, make clock-tree |
-| Forwarded clocks `tp_clk` / `hb_clk` | 150 ps each | 93.8 ps / 254.4 ps (`hb_clk` miss) | top_closure run 20, make clock-tree |
-| Slices' internal latency / clock pins | 250 ps / 300 ps | 225.5 to 226.6 ps / 255.3 to 285.1 ps | top_closure run 20, make clock-tree |
-| Port registers from their mean | 50 ps | met (sign-off clocks, 13 of 13 items) | top_closure run 20, `--only clocks` |
-| SLVT share, both levels | at most 35% of cells | 2.2% (top 4.3%, slice 1.0%) | release, make layout-measure-final |
-| PLL keep-out | no foreign cell or wire below M8 | no cell; 6 wire pieces of two nets in the pin openings (miss) | top_closure run 20, make layout-measure-final |
-| Top IR drop | 2% per rail, 2% `VDD_PLL` | 1.25% | closure run, 6c07b44 |
+| Top setup, SS / hold, FF (sign-off) | at least 0 | +10.8 ps / +0.3 ps | top_closure run 21, 2302cee, whole run |
+| Flat setup, SS / hold, FF, both levels | at least 0 | +10.1 ps / +10.2 ps | top_closure run 21, make flat-timing |
+| Insertion from `CLKOUT` / skew, flat | 595 ps / 100 ps | 519.4 ps / 89.4 ps | top_closure run 21, make clock-tree |
+| Forwarded clocks `tp_clk` / `hb_clk` | 150 ps each | 93.8 ps / 254.4 ps (`hb_clk` miss) | top_closure run 21, make clock-tree |
+| Slices' internal latency / clock pins | 250 ps / 300 ps | 225.5 to 226.6 ps / 255.3 to 285.1 ps | top_closure run 21, make clock-tree |
+| Port registers from their mean | 50 ps | 47.2 ps at FF, 0 of 2,819 over (sign-off clocks) | top_closure run 21, whole run |
+| SLVT share, both levels | at most 35% of cells | 2.9% (top 6.4%, slice 1.0%) | top_closure run 21, make layout-measure-final |
+| PLL keep-out | no foreign cell or wire below M8 | no cell; 6 wire pieces of two nets up to 16 nm inside, in the via windows (miss after three attempts) | top_closure run 21, make layout-measure-final; runs 22 to 24 |
+| Top IR drop | 2% per rail, 2% `VDD_PLL` | VDD 1.75%, VSS 1.61%, `VDD_PLL` 0.49% | top_closure run 21, whole run |
 | Slice die / top die | `die_area_um2` goals | 165.780 x 82.890 um / 443.502 x 390.960 um | release |
 
 The run records are in `runs/`, and the sign-off command's figures of each
@@ -62,15 +63,18 @@ whole run in `runs/signoff.csv`.
 The misses stand in `signoff/pending` with their figures, and the run record
 `runs/top_closure.rst` gives the causes and the attempts.
 
-- A whole sign-off run of the layout of 2302cee (only slack, electrical and
-  clocks were run on it or its predecessor run 20).
 - `hb_clk` at 254.4 ps against 150 ps after three attempts (best 234.5 ps on
   minimum-width M6; a 0.16 um M6 trunk broke the layer's on-grid rules; closer
   repeaters were slower).
-- PLL keep-out: 6 wire pieces of two nets routed again on M4 to M7 lie in the
-  openings of the ring that are left for the PLL's pins.
+- PLL keep-out: 6 wire pieces of two nets routed again on M4 to M7 lie up to
+  16 nm inside the ring, in the via windows left for the PLL's pins. Closing
+  the windows in the floorplan kept them out but cost the top's closure
+  (run 22); the two route ECO fixes left another net inside (run 23) or
+  shorts (run 24).
 - Slice port budgets: 7 of 26 ports take more than 650 ps outside the slice
   at SS (`make budgets`); hold budgets are met.
+- Both verdicts come from whole runs on one build; `make signoff` has not
+  been run in one call from an empty build folder.
 
 ## Layout
 
