@@ -182,16 +182,16 @@ each behind its own clock gate enabled by the port's read or write enable.
 Clocks
 ------
 
-=========== ==================== ======== =====================================
-Clock       Source               Period   Use
-=========== ==================== ======== =====================================
-``clk_core`` ``u_pll/CLKOUT``    1.000 ns every flip-flop and memory but the PLL
-                                          control
-``ref_clk`` port                 10 ns    PLL reference and PLL control
-``scan_clk`` port                10 ns    every flip-flop in ``shift``
-``tp_clk``  output port          1.000 ns forwarded ``clk_core``, west
-``hb_clk``  output port          1.000 ns forwarded ``clk_core``, east
-=========== ==================== ======== =====================================
+============ ==================== ======== =====================================
+Clock        Source               Period   Use
+============ ==================== ======== =====================================
+``clk_core`` ``u_pll/CLKOUT``     1.000 ns every flip-flop and memory but the PLL
+                                           control
+``ref_clk``  port                 10 ns    PLL reference and PLL control
+``scan_clk`` port                 10 ns    every flip-flop in ``shift``
+``tp_clk``   output port          1.000 ns forwarded ``clk_core``, west
+``hb_clk``   output port          1.000 ns forwarded ``clk_core``, east
+============ ==================== ======== =====================================
 
 A clock mux beside the PLL selects ``scan_clk`` when ``test_mode`` is 1. It
 drives two paths. One is a dedicated path of SLVT buffers on minimum-width M6

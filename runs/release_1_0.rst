@@ -14,7 +14,7 @@ Verdicts
     SIGNOFF PASS wae_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL wae_top (not signed off): 25 passed; failed: crossings; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS wae_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
-SIGNOFF FAIL wae_top (not signed off): 25 passed; failed: crossings, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults   (--release)
+    SIGNOFF FAIL wae_top (not signed off): 25 passed; failed: crossings, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults   (--release)
 
 The slice is signed off. The top is not.
 
@@ -38,7 +38,7 @@ electrical   2 pins over the 320 ps slew limit at SS (worst          long rebuff
 crossings    ``u_clock_reset.enable_q`` (``ref_clk``) to             the scan stitch puts the reference clock's
              ``scan_out[15]`` (``clk_core``) has no entry            flip-flops last, so the last chain's output
                                                                      comes from the reference domain
-clocks       port registers up to 62.4 ps from their mean at SS     trunk delay, as for slack
+clocks       port registers up to 62.4 ps from their mean at SS      trunk delay, as for slack
              (538 of 2,819 over 50 ps), 57.5 ps at TT, 54.1 ps at
              FF; the reference clock's slew now passes
 ============ ======================================================= ===============================================

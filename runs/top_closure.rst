@@ -62,7 +62,7 @@ Run Commit    What the reports showed                               Fix
               routed repair rounds -275.6 ps and +3.3 ps FF; the
               same ingress paths through 25 hold buffers;
               ``hb_clk`` 273.3 ps with repeaters every 135 um
-4   565a9c9   trial to global route: ingress group tight (469 to   fences at 40% density and 4 um from the edge;
+4   565a9c9   trial to global route: ingress group tight (469 to    fences at 40% density and 4 um from the edge;
               474 ps), but 1,120 hold fixes found no room beside    input and output groups aimed 30 ps either side
               the exclusive fences and one gcell edge overflowed    of the target
 5   565a9c9,  routed: setup -119.3 ps SS, hold -68.1 ps FF; after   slices no longer delayed past the pin and
@@ -75,14 +75,14 @@ Run Commit    What the reports showed                               Fix
               ``rck_req_ready``), hold +2.3 ps FF after three       the cut M9 strap pieces 2 um apart
               rounds; two router markers, M9 spacing between VDD
               and VDD_PLL at the PLL's cut straps
-8   a28c6bf   global route left 3 tracks over on one gcell edge,  up to five tracks are left to the router
-              a wide clock net beside a slice's west edge
-9   dfe475f   with port buffers and a second slew repair on the    no second slew repair; port groups aim at the
-              global routes, the router left 52 markers beside     target
+8   a28c6bf   global route left 3 tracks over on one gcell          up to five tracks are left to the router
+              edge, a wide clock net beside a slice's west edge
+9   dfe475f   with port buffers and a second slew repair on the     no second slew repair; port groups aim at the
+              global routes, the router left 52 markers beside      target
               the PLL ring (35 shorts), and extraction refused
               the shorts (RCX-0577)
-10  17ecd40   routed clean, but with port buffers in, placement    mux and select inverter placed east of the
-              put the core clock mux north of the keep-out: the    keep-out level with CLKOUT and held
+10  17ecd40   routed clean, but with port buffers in, placement     mux and select inverter placed east of the
+              put the core clock mux north of the keep-out: the     keep-out level with CLKOUT and held
               mux took 75 ps (132 ps slew), ``tp_clk`` 187.7 ps,
               setup -326.7 ps SS
 11  fb8c863   release run: setup -262.9 ps SS; the routed repair's     the shift round repairs hold alone
@@ -138,7 +138,7 @@ Run Commit    What the reports showed                               Fix
               electrical passes), but another net turned between
               two M4 tracks through an M5 window, 0.26 um inside
 24  trial     route ECO: M4 to M6 closed over the ring but for      taken back; the keep-out stays listed with run
-    on 21     holes 72 nm round the PLL's shapes: 17 to 23 router  21's figure
+    on 21     holes 72 nm round the PLL's shapes: 17 to 23 router   21's figure
               markers at every routing call, 12 nets left touching
               another net's metal, refused by extraction (RCX-0577)
 === ========= ===================================================== =====================================================
@@ -256,15 +256,15 @@ the column buffers 31 and 28 um outward), so the trunk's nets routed 192 and
 351 um where 102 and 178 um were planned, and the column A buffer was fed from
 the centre 128 um back to the west. Along the path to ``u_slice_0/clk``:
 
-=================== ============= ==========
-Pin                 Arrival (ps)  Slew (ps)
-=================== ============= ==========
-``clock_root/Y``    53.2          23.2
-``clock_trunk_1/A`` 65.4          42.6
-``clock_centre/A``  151.6         181.4
-``clock_column_0/A`` 241.0        155.9
-``u_slice_0/clk``   329.1         153.2
-=================== ============= ==========
+==================== ============= ==========
+Pin                  Arrival (ps)  Slew (ps)
+==================== ============= ==========
+``clock_root/Y``     53.2          23.2
+``clock_trunk_1/A``  65.4          42.6
+``clock_centre/A``   151.6         181.4
+``clock_column_0/A`` 241.0         155.9
+``u_slice_0/clk``    329.1         153.2
+==================== ============= ==========
 
 The tree was changed after a review (design review, R4): every hand-placed
 buffer is fixed on a free site at its planned point before legalization, each
