@@ -376,6 +376,18 @@ start later and their hold paths read more slack. This cause is read from
 the constraints; flat timing's reference register was not printed, and the
 flow's last report was not read path by path.
 
+Repeatability
+-------------
+
+A clone of commit 6a33243 with an empty build folder built both levels with
+``make slice-final slice-views top-final`` in about 30 minutes (synthesis, the
+slice's flow and views, the top's flow). The top's final netlist, DEF, SPEF
+and GDS came out byte for byte equal (md5) to those of run 21, which the
+whole run judged, as did the synthesized top netlist and the slice's routed
+DEF. ``make signoff`` itself was not run in one call from an empty build
+folder: its two whole sign-off runs take about two and a half hours on this
+machine.
+
 PLL keep-out
 ------------
 

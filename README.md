@@ -74,7 +74,9 @@ The misses stand in `signoff/pending` with their figures, and the run record
 - Slice port budgets: 7 of 26 ports take more than 650 ps outside the slice
   at SS (`make budgets`); hold budgets are met.
 - Both verdicts come from whole runs on one build; `make signoff` has not
-  been run in one call from an empty build folder.
+  been run in one call from an empty build folder. A clean clone rebuilt the
+  top's final netlist, DEF, SPEF and GDS byte for byte (run record Top
+  closure, Repeatability).
 
 ## Layout
 
