@@ -45,12 +45,13 @@ ci: bench synth-wae_slice slice-gpl equivalence-slice-flow synth-wae_top early s
 # Every level is built from its netlist to GDS with its views, then each is
 # signed off in full and recorded, slice first, and the own checks run with
 # the slice budgets and the top's timing model against flat timing. Every
-# step runs, and the target fails if any of them did.
+# step runs, the own checks too after one of them fails (make -k), and the
+# target fails if any of them did.
 SIGNOFF_CORES ?= 4
 .PHONY: signoff
 signoff: slice-final slice-views top-final top-power-sources-check views
 	@status=0; \
 	$(SIGNOFF) run signoff/wae_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/wae_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(MAKE) checks budgets views-compare || status=1; \
+	$(MAKE) -k checks budgets views-compare || status=1; \
 	exit $$status
