@@ -346,7 +346,12 @@ Slice port       Corner   Budget    Outside    Worst pin                   Flat 
 
 The slices far from the west edge send acknowledgements to, and take records
 from, registers fenced beside the transport's pins, so their wires take more
-than the 650 ps share. The budgets stand as planned and the misses are open.
+than the 650 ps share. The top's repairs time the slices by their views, so
+they leave these wires alone while the top's own slack is positive. Three
+attempts loaded the budgets into the repairs (runs 25 to 27 of the run record
+Top closure); each stopped at routing, since the buffers and faster wires
+that the budgets ask for found no room in the west strip and the corridor
+beside the PLL ring. The budgets stand as planned and the misses are open.
 
 Open items
 ----------

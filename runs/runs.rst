@@ -54,5 +54,6 @@ the sign-off command's figures of the release run (top: SS setup, worst FF
 hold in shift; TNS is its sum over missing endpoints). The closure run and
 runs 18 to 21 and 23 give the sign-off command's figures of a whole run or of
 ``--only slack,electrical``, as marked; run 22 gives the flow's figures after
-the route ECO (SS setup, worst FF hold in shift). Run 24 stopped in the route
-ECO and has no row.
+the route ECO (SS setup, worst FF hold in shift). Runs 24 to 27 stopped in
+the routed stages (run 25 in the routed repair, the others in the route ECO)
+and have no row.

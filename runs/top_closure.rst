@@ -141,6 +141,26 @@ Run Commit    What the reports showed                               Fix
     on 21     holes 72 nm round the PLL's shapes: 17 to 23 router   21's figure
               markers at every routing call, 12 nets left touching
               another net's metal, refused by extraction (RCX-0577)
+25  trial     slice port budgets as port delays on the slices'      budgets counted as the budget check counts them
+    on 21     pins in every stage (outputs leave 546 ps after the   (outputs from the early reference, inputs to the
+              clock pin, inputs due 94 ps before the next edge):    late one)
+              8 router markers (shorts) at the PLL ring's
+              north-east corner after three calls, and again after
+              the 14 nets were routed anew; extraction refused
+              them (RCX-0577)
+26  trial     budgets as the check counts them (453.2 ps and        budgets on the extracted routes only, so that the
+    on 21     74.5 ps) in every stage: 10,165 more cells at global  stages before stay those of run 21
+              route, 9,519 in the west strip; routed clean in 27
+              minutes (7 in run 21); after the routed repair SS
+              -99.8 ps against the budgets; the ECO's second
+              routing of the nets past the PLL left 1,312 faults
+              (RCX-0577)
+27  trial     budgets on the extracted routes alone: the first      taken back; the budgets stay listed with run
+    on 21     round's 1,603 repeaters left 3,667 router             21's figure (7 of 26 ports over)
+              violations and 8,369 cells went back, the third round
+              was undone, no gain (budget TNS -13.7 ns); the ECO's
+              routing of the nets past the PLL left 16 faults
+              (RCX-0577)
 === ========= ===================================================== =====================================================
 
 Hold for shift against setup for func
@@ -406,3 +426,82 @@ obstructions beside tracks that routed nets already used, and left 12 nets
 touching another net's metal. The keep-out stays listed with run 21's
 figure. The floorplan fix of run 22 is the one that removes the cause; it
 needs a closure of its own.
+
+Slice port budgets
+------------------
+
+The budget check (``make budgets``) holds each slice port to the 650 ps of the
+period that the slice leaves to the top, counted from the slice's reference
+register. On run 21, 7 of 26 ports take more at SS (worst ``ack_data``,
+738.5 ps at ``u_slice_4``); each has positive flat slack (+11.7 to
++65.7 ps), since the slices' own paths take less than their 350 ps.
+
+Cause. The top's stages time the slices by their views, so a repair sees a
+slice's real clock-to-output and not its budget. At global route of run 21,
+``u_slice_4/ack_data[24]`` leaves 333.4 ps after the slice's clock pin, nine
+repeaters of mixed size (``INVx2`` to ``BUFx16f``) take 428 ps to the
+acknowledgement merge, and its three gates and a hold buffer take 221 ps: the
+top's own slack is +149.6 ps, so nothing there is repaired, while the
+budget's share ends 453.2 ps after the pin.
+
+Budgets in the flow. Each attempt loaded the budgets beside the functional
+constraints as late port delays on the slices' pins, counted from each
+slice's clock pin: an output leaves at the end of the slice's share, and an
+input is due at the end of the top's share. In flat timing of run 21 at SS
+(``make budgets``) the slices' reference registers sit 171.2 ps (early) and
+207.5 ps (late) behind their clock pins, whose late arrival comes 38 ps after
+the early one (the top's timing on its final routes), so an output leaves
+171.2 + 320 - 38 = 453.2 ps after the pin and an input is due 320 - 207.5 -
+38 = 74.5 ps before the next edge at the pin (320 ps is the period less the
+30 ps setup uncertainty and the top's 650 ps). Each attempt started from the
+netlist and slice views of run 21 in its own build folder; the changes are
+in ``runs/attempts/``.
+
+Run 25 loaded the budgets in every stage of the top, counted from the mean
+internal latency of the own clock check (226 ps): outputs 546 ps after the
+pin, 93 ps tighter than the check, and inputs 94 ps, 20 ps looser. At global
+route the functional repair met the budgets to -2.2 ps, before hold repair
+took the paths back to -109.4 ps. The router left 21, 13 and 8 markers after
+its three calls, all shorts on M3, M5 and M7 at 40.1 to 43.4 um east and
+207.9 to 212.7 um north, at the PLL ring's north-east corner, and extraction
+refused them. Taking the wires of the 14 nets out and routing them again
+left the same 8 markers.
+
+Run 26 counted the budgets as the check does (453.2 ps and 74.5 ps), again in
+every stage. Global route held 108,594 cells against run 21's 98,429, 9,519
+of the 10,165 more in the west strip (x below 80 um). The router took 27
+minutes (7 in run 21) and routed clean; after the routed repair the top stood
+at -99.8 ps at SS against the budgets. The route ECO's step that buffers the
+slow nets and routes the nets past the PLL again on M4 to M7 then left 1,312
+faults, and extraction refused them.
+
+Run 27 loaded the budgets on the extracted routes alone (the routed repair and
+the route ECO), from run 21's detailed routes, so that the earlier stages stay
+those of run 21. Under the budgets the routed design read -13.7 ns of TNS at
+SS against -6.0 ns without them, at the same worst path (-172.0 ps, which the
+ECO later repairs). The repair's first round put in 1,603 repeaters; the
+router left 3,667 violations round them and 8,369 cells went back as they
+were. The third round was undone, and three rounds gained nothing (TNS
+-13,711 ps). The same ECO step then left 16 faults.
+
+================================ =========== ============== ============ ============
+Figure                           run 21      run 25         run 26       run 27
+================================ =========== ============== ============ ============
+budgets in                       none        every stage    every stage  routed only
+cells at global route (no fill)  98,429      n/a            108,594      98,429
+router markers, last call        0           8              0            0
+instances after routed repair    110,057     stopped        119,919      109,651
+route ECO                        passes      n/a            1,312        16 faults
+                                                            faults
+slice budgets, SS                7 of 26     not measured   not measured not measured
+================================ =========== ============== ============ ============
+
+All three met the same limit: the ports that miss run between the slices and
+the west strip's merges and links, or the east strip's gather, and the faster
+wires and repeaters that their budgets ask for go into the west strip and
+the 36 um corridor beside the PLL's ring, where every net between the strip's
+halves passes. The router had no room for them there. What would give the
+room is a wider strip or corridor, which the frozen outline (173,392 um2)
+does not allow, or a register stage on these ports, which the frozen RTL does
+not have. The budgets stay listed with run 21's figure; the flat timing of
+these ports is met.
