@@ -36,6 +36,8 @@ top_closure run 21      2302cee top       routed    +10.8     0         +0.3 FF 
 top_closure run 21      2302cee top       routed    +10.8     0         +0.3 FF  0     0          sign-off, whole
 top_closure run 22      trial   top       routed    -74.7     -2,306    -4.0 FF  0     n/a        flow
 top_closure run 23      trial   top       routed    +8.3      0         +9.6 FF  0     n/a        sign-off, --only
+make signoff, empty     6b984a6 slice     routed    +20.8     0         +11.0 FF 0     0          sign-off, whole
+make signoff, empty     6b984a6 top       routed    +10.8     0         +0.3 FF  0     0          sign-off, whole
 ======================= ======= ========= ========= ========= ========= ======== ===== ========== ===================
 
 The slice_backend row is the sign-off command's own figure on the routed,
@@ -56,4 +58,6 @@ runs 18 to 21 and 23 give the sign-off command's figures of a whole run or of
 ``--only slack,electrical``, as marked; run 22 gives the flow's figures after
 the route ECO (SS setup, worst FF hold in shift). Runs 24 to 27 stopped in
 the routed stages (run 25 in the routed repair, the others in the route ECO)
-and have no row.
+and have no row. The two make signoff rows are the whole runs of ``make
+signoff`` in one call from an empty build folder (run record Top closure,
+Repeatability), which rebuilt the layout of run 21.

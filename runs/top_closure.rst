@@ -404,9 +404,29 @@ A clone of commit 6a33243 with an empty build folder built both levels with
 slice's flow and views, the top's flow). The top's final netlist, DEF, SPEF
 and GDS came out byte for byte equal (md5) to those of run 21, which the
 whole run judged, as did the synthesized top netlist and the slice's routed
-DEF. ``make signoff`` itself was not run in one call from an empty build
-folder: its two whole sign-off runs take about two and a half hours on this
-machine.
+DEF. The sign-off itself then ran in one call from an empty build folder, in a
+clone of commit 6b984a6: ``make -j2 signoff SIGNOFF_CORES=8 TOOL_THREADS=8``
+(155 minutes, with the runs 25 to 27 beside it). It built both levels again
+and gave::
+
+    SIGNOFF PASS wae_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wae_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its ``--record`` wrote ``runs/signoff.csv`` unchanged from run 21's figures
+(setup +20.8 ps and hold +11.0 ps for the slice; +10.8 ps and +0.3 ps for
+the top). The lock check was not applicable in the clone, which has no
+locked limits beside it; ``signoff run signoff/wae_top.toml --only lock`` and
+the same for the slice passed in the working checkout. The own checks then
+stopped after the clock-tree check failed on ``hb_clk`` (the listed miss),
+since their make call went on only with the targets already started; flat
+timing passed beside it. The own checks now run with ``make -k`` (commit
+ae46bb4), and ``make -k -j2 checks budgets views-compare`` on the same build
+gave run 21's figures: flat timing passes (+10.1 ps SS, +10.2 ps FF), the
+clock tree's slice pins, skew and insertion pass and ``hb_clk`` misses
+(254.4 ps), both levels' scan shift (stitched and routed), four-state (847
+samples), placed layout measures and views against flat timing (51.7 ps)
+pass, the routed layout measures miss on the 6 keep-out wire pieces, and the
+budgets miss on 7 of 26 ports.
 
 PLL keep-out
 ------------

@@ -13,9 +13,10 @@ Both levels read SIGNOFF PASS in their last whole sign-off runs: the slice
 on the frozen RTL of commit b1603e9, and the top on its layout of commit
 2302cee (run 21 of the run record Top closure):
 setup +10.8 ps at SS, hold +0.3 ps at FF, electrical, the port registers'
-clock check, IR drop (1.75%), crossings, DRC, LVS and routing all pass. That
-is two whole runs on one build, not yet one `make signoff` call from an empty
-build folder. Three of the project's own checks still miss and stand in
+clock check, IR drop (1.75%), crossings, DRC, LVS and routing all pass.
+`make signoff`, in one call from an empty build folder, rebuilt that layout
+and gave SIGNOFF PASS at both levels with the same figures (run record Top
+closure, Repeatability). Three of the project's own checks still miss and stand in
 `signoff/pending` with their best figures and causes: the forwarded clock
 `hb_clk`, six wire pieces of two nets inside the PLL keep-out ring, and 7 of
 the 26 slice port budgets. Release 1.0 (tag `v1.0`) was built and judged at
@@ -72,11 +73,15 @@ The misses stand in `signoff/pending` with their figures, and the run record
   (run 22); the two route ECO fixes left another net inside (run 23) or
   shorts (run 24).
 - Slice port budgets: 7 of 26 ports take more than 650 ps outside the slice
-  at SS (`make budgets`); hold budgets are met.
-- Both verdicts come from whole runs on one build; `make signoff` has not
-  been run in one call from an empty build folder. A clean clone rebuilt the
-  top's final netlist, DEF, SPEF and GDS byte for byte (run record Top
-  closure, Repeatability).
+  at SS (`make budgets`); hold budgets are met, and the flat timing of these
+  ports passes. Three attempts loaded the budgets into the top's repairs
+  (runs 25 to 27); each stopped at routing, since the buffers and faster
+  wires found no room in the west strip beside the PLL ring.
+- `make signoff` from an empty build folder gave SIGNOFF PASS at both levels;
+  its own-check step stopped after the listed `hb_clk` miss until it gained
+  `make -k` (commit ae46bb4), and the own checks, run again on that build,
+  gave run 21's figures (run record Top closure, Repeatability). The lock
+  check was not applicable in that clone and passed in the working checkout.
 
 ## Layout
 
