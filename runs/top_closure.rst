@@ -428,6 +428,18 @@ samples), placed layout measures and views against flat timing (51.7 ps)
 pass, the routed layout measures miss on the 6 keep-out wire pieces, and the
 budgets miss on 7 of 26 ports.
 
+With that fix, ``make -j2 signoff SIGNOFF_CORES=8 TOOL_THREADS=8`` ran once
+more in one call, in a clone of commit 219e9a4 beside the locked limits, on
+the build folder of the empty-folder run (the flows found every stage up to
+date), in 135 minutes::
+
+    SIGNOFF PASS wae_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wae_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The lock check passed at both levels there, and every own check ran and gave
+run 21's figures: the clock-tree, routed layout and budget checks fail on
+the three listed misses, and the others pass.
+
 PLL keep-out
 ------------
 

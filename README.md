@@ -80,8 +80,10 @@ The misses stand in `signoff/pending` with their figures, and the run record
 - `make signoff` from an empty build folder gave SIGNOFF PASS at both levels;
   its own-check step stopped after the listed `hb_clk` miss until it gained
   `make -k` (commit ae46bb4), and the own checks, run again on that build,
-  gave run 21's figures (run record Top closure, Repeatability). The lock
-  check was not applicable in that clone and passed in the working checkout.
+  gave run 21's figures (run record Top closure, Repeatability). Run once
+  more in one call with that fix, on the same build, `make signoff` gave
+  SIGNOFF PASS at both levels with the lock check passing, and every own
+  check ran: only the three listed misses fail.
 
 ## Layout
 
