@@ -227,6 +227,14 @@ layout-measure-final-wae_top: layout-measure-final-wae_slice
 	@$(call layout_measure_run,wae_top,$(FINAL_TOP).def,$(CHECK_BUILD)/layout_final/wae_top.rpt,\
 	  MEASURE_STAGE=routed MEASURE_LEFS="$(MEASURE_TOP_LEFS)" MEASURE_PARTS="wae_slice $(FINAL_MEASURE_SLICE_COUNTS)")
 
+# the top's own cells by kind, placed and routed
+.PHONY: cell-kinds
+cell-kinds:
+	@$(call need_inputs,$(TOP_BUILD)/wae_top_placed.def $(FINAL_TOP).def,cell kinds)
+	@mkdir -p $(CHECK_BUILD)/cells
+	python3 checks/cell_kinds.py $(TOP_BUILD)/wae_top_placed.def $(FINAL_TOP).def > $(CHECK_BUILD)/cells/kinds.rpt
+	@cat $(CHECK_BUILD)/cells/kinds.rpt
+
 # each bad case must fail its check
 CASES = $(CHECK_BUILD)/cases
 
