@@ -77,6 +77,19 @@ proc late_arrival {pin} {
   return $rise
 }
 
+# A forwarded clock leaves on both edges, so a port takes the later of its
+# rising delay and its falling delay after the source's falling edge, at half
+# the period since clk_core is created without a waveform.
+proc late_edge_delay {pin} {
+  set rise [late_arrival $pin]
+  set fall [get_property $pin arrival_max_fall]
+  if {$rise eq "" || $fall eq "" || $fall eq "INF" || $fall eq "-INF"} {
+    return ""
+  }
+  set fall_edge [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+  return [expr {max($rise, $fall - $fall_edge)}]
+}
+
 # sinks: flip-flop and memory clock pins, by level
 set sinks [all_registers -clock clk_core -edge_triggered -clock_pins]
 foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
@@ -120,11 +133,11 @@ verdict skew [expr {$latest - $earliest <= $skew_limit}] \
 
 # forwarded clock ports
 foreach port $forwarded_ports {
-  if {[catch {late_arrival [get_ports $port]} arrival]} {
+  if {[catch {late_edge_delay [get_ports $port]} arrival]} {
     set arrival ""
     foreach pin [get_pins -of_objects [get_nets $port]] {
       if {[get_property $pin direction] eq "output"} {
-        set arrival [late_arrival $pin]
+        set arrival [late_edge_delay $pin]
       }
     }
   }
