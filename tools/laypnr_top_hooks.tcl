@@ -50,3 +50,8 @@ proc hook_clock_trunk_layers {nets layers} {
 proc hook_clock_tree_options {} {
   return [list -max_skew $::leaf_skew]
 }
+
+# The same, with the detailed routing left to the caller.
+proc hook_edits_route_global {} {
+  return [follow_edits]
+}
