@@ -227,3 +227,71 @@ latest extracted pin came 49 ps after its global-route estimate (288.9
 against 239.6 ps in the flow), against the 70 ps that the flow still assumes,
 so the pin rule holds about 20 ps in hand until a second build confirms the
 new figure. Column B's pins came 25 ps after column A's.
+
+Review of the release 1.1 changes
+---------------------------------
+
+Four changes of the top were reviewed before they were built, each by a
+reviewer who had no part in it, from the requirements, the plan and the
+routed figures of run 21: the closed PLL ring (R5), the forwarded clock's
+lane (R6), the slice port split (R7) and a wider west strip (R8). Runs are
+those of the run record Top closure. Run 34 built R5 to R7 together; its
+sign-off failed routing on the case of R5-1, so none of the three is landed
+yet and their changes stand in ``runs/attempts``.
+
+===== ============================================ ======== ============================================ ==============================
+Id    Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==============================
+R5-1  The slot left for each PLL pin is the wire's high     Open: the router kept the least spacing, but run 34 sign-off routing:
+      width and the least spacing on each side,             sign-off reads the obstructions as wide      127 wires 24 nm from the
+      which holds only if the router reads the              metal and failed 127 wires beside them; the  ring's obstructions
+      obstructions at their effective width; as             next attempt drops the effective width and
+      wide metal, M4 asks 72 nm beside them                 widens the slots
+R5-2  The pushed edges keep no wire out by         low      The comment and the run record credit the    reading of the floorplan
+      themselves; the closed windows remove the             closed windows; the push stays as the        script and run record
+      cause                                                 guard against a straddling track
+R5-3  A PLL pin without a net leaves an open slot, low      The floorplan stops on a PLL pin without a   floorplan script
+      and a wide rule or pins closer than one               net, with a non-default rule, or too close
+      least width break the strips between slots            to the next
+R5-4  The closed ring lowers the global routes'    medium   Judged on the routed result: the corners,    runs 28 to 34
+      capacity round the slots and the corridor             not the slots, took the markers (R8-2)
+R5-5  A production floorplan would give the        low      None: the geometric keep-out measure stays   ``make layout-measure-final``
+      keep-out to the PLL instance                          the gate on every build
+R6-1  The lane was never verified end to end:      high     Run 34 was closed with the lane and signed   run 34: ``hb_clk`` 133.6 ps,
+      nothing after the routed repair had run               off for slack, electrical and clocks         sign-off slack and electrical
+R6-2  The supply is cut under the lane in the      medium   Not done: the cut stays in the clock tree    listed in the run record
+      clock tree stage, after placement, so the             stage; the power grid check passes on the
+      grid report does not show it                          final layout
+R6-3  Drop and current density on the rail under   medium   Sign-off's drop analysis of run 34 covers    run 34 sign-off ``ir``
+      the lane were not checked                             the rail; signal and via current density
+                                                            is not checked by any step
+R6-4  ``make clock-tree`` read the rising edge     low      The check takes the later of both edges      ``make clock-tree``: 287.0 ps
+      only, and the lane's falling edge is later                                                         on run 21, 133.6 ps on run 34
+R6-5  The stacks are single cuts and minimum-      low      Not done; listed                             none
+      width metal under a BUFx16f's full load
+R6-6  ``hb_clk`` leaves about 125 ps earlier       low      The integration notes are to give both       not yet: lands with the lane
+      against the mean register arrival than                forwarded clocks' arrivals beside the mean
+      before, which the host bridge must balance
+R7-1  A 20 ps margin rests on the wrong            high     30 ps, one routed delay step of the slices'  run 34: every port within its
+      mechanism: the routed balance moves the               clock pins                                   budget, least margin 25.5 ps
+      slices' clocks in steps of 28 ps
+R7-2  The check read one budget from the first     high     ``make budgets`` reads each port's budget    planted case
+      sign-off entry that matched, so the new               from the sign-off port entries in order and  ``budgets_ack_tightened``
+      figures would not have been judged                    fails on an unbudgeted pin
+R7-3  Moving the slice's pins would move the       medium   The slice's pins are frozen where run 21     slice floorplan stops on a pin
+      outside delays under the new budgets                  put them                                     off its edge
+R7-4  Hold budgets in shift mode at FF were not    medium   Hold is judged at FF in the functional mode  ``make budgets`` at FF;
+      measured                                              by ``make budgets``; shift-mode hold across  ``make flat-timing`` shift FF
+                                                            the slice pins by flat timing of both levels
+R7-5  A split drawn from one layout follows that   high     The top's stages hold every slice pin to its run 32 (4 of 26 over without
+      layout, and the next closure moves it                 share, so the next closure is repaired to    them), run 34 (none over)
+                                                            the budgets
+R8-1  An 88 um west strip makes the die 455.490    high     Not built: the die stays 443.502 um wide     run 31 stopped
+      um wide, over the locked die area
+R8-2  The corridor was not the limit: the ring's   high     The rows stop 5 um short of the ring, which  runs 32 to 34: router calls
+      north-east corner was, where repair buffers           clears the corners                           clean, keep-out clean
+      legalized against the ring took the tracks
+      of the turning wires
+R8-3  At 88 um the forwarded path gets a third     medium   Moot with R8-1                               none
+      buffer
+===== ============================================ ======== ============================================ ==============================

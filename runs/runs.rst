@@ -38,6 +38,10 @@ top_closure run 22      trial   top       routed    -74.7     -2,306    -4.0 FF 
 top_closure run 23      trial   top       routed    +8.3      0         +9.6 FF  0     n/a        sign-off, --only
 make signoff, empty     6b984a6 slice     routed    +20.8     0         +11.0 FF 0     0          sign-off, whole
 make signoff, empty     6b984a6 top       routed    +10.8     0         +0.3 FF  0     0          sign-off, whole
+top_closure slice       trial   slice     routed    +29.1     0         +7.8 FF  0     0          sign-off, whole
+top_closure run 32      trial   top       routed    -17.3     -52.3     +6.1 FF  0     n/a        sign-off, --only
+top_closure run 33      trial   top       routed    -8.6      -66.1     +2.8 FF  0     n/a        flow
+top_closure run 34      trial   top       routed    +4.1      0         +9.5 FF  0     0          sign-off, whole
 ======================= ======= ========= ========= ========= ========= ======== ===== ========== ===================
 
 The slice_backend row is the sign-off command's own figure on the routed,
@@ -60,4 +64,8 @@ the route ECO (SS setup, worst FF hold in shift). Runs 24 to 27 stopped in
 the routed stages (run 25 in the routed repair, the others in the route ECO)
 and have no row. The two make signoff rows are the whole runs of ``make
 signoff`` in one call from an empty build folder (run record Top closure,
-Repeatability), which rebuilt the layout of run 21.
+Repeatability), which rebuilt the layout of run 21. The top_closure slice row
+is the whole run of the slice closed to the port budgets per interface, and
+runs 32 and 34 give the sign-off command's figures (run 34 of a whole run,
+which failed routing on the ring's obstructions) and run 33 the flow's after
+the route ECO; runs 28 to 31 stopped in the routed stages and have no row.

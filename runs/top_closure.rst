@@ -161,6 +161,41 @@ Run Commit    What the reports showed                               Fix
               was undone, no gain (budget TNS -13.7 ns); the ECO's
               routing of the nets past the PLL left 16 faults
               (RCX-0577)
+28  trial     ring closed on M1 to M7 but for one M4 track a PLL    the rows cut back from 1 to 5 um round the ring
+              pin, slice closed to the new budgets: detailed route
+              clean; the route ECO left 17 to 24 markers after
+              every call, all within 6 um of the ring's north-east
+              corner, and extraction refused 19 faults (RCX-0577)
+29  trial     28 with the ``hb_clk`` lane: the route ECO left 865   as 28
+    on 28     faults at the ring's north-east and south-east
+              corners
+30  trial     the new slice views on run 21's ring: the detailed    as 28; the router markers named repair buffers
+              router kept 11 to 65 markers over 60 passes, 20 of    legalized against the ring on both sides of the
+              21 within 10 um of the ring's east edge at y 195 to   corner
+              215 um; stopped
+31  trial     west strip 88 um: stopped in the detailed route       taken back: the die (455.490 x 390.960 um) breaks
+                                                                    the locked ``die_area_um2`` (173,392 um2), and
+                                                                    115 of 128 markers still lay at the corner
+32  trial     28 with the rows 5 um off the ring: routed clean in   the ECO repeats nets that only start at the PLL's
+              one call, the ECO's calls clean, keep-out clean;      latitude; an SLVT step after the ECO (flow +2.4
+              sign-off setup -17.3 ps (``rck_req_data[6]`` to       ps); the budgets go into the top's stages
+              ``u_read_check.ready_q``), electrical 1 pin
+              (``rebuffer564/A`` 464.1 ps on net563, 353 um along
+              the middle channel, taken as passing the PLL); 4 of
+              26 budgets over (``rck_tag`` 734.8 ps against 660)
+33  trial     32 with the lane: global route stopped on 6 tracks    global routing counts entries of no capacity at
+              over on entries of no capacity at slice column A's    a slice's edge apart; then flow -8.6 ps at SS,
+              west edge; once counted apart, routed clean, flow     ``hb_clk`` 131.5 ps
+              -8.6 ps at SS (``record_q[577]`` to ``credit_q[3]``,
+              every cell SLVT)
+34  trial     32 and 33 with the budgets in every stage: routed     not landed: the ring's obstructions are to be
+              clean in one call (309 s); flow +5.0 ps SS, hold      kept from wires at the wide spacing, without
+              +10.1 ps FF in both modes; sign-off setup +4.1 ps,    an effective width, and the PLL pins' slots
+              hold +9.5 ps, electrical, clocks, IR, DRC and LVS     widened to match (section Run 34)
+              pass; routing fails: 127 wires 24 nm from the
+              ring's obstructions, which sign-off reads as wide
+              metal; keep-out, ``hb_clk`` (133.6 ps) and every
+              budget pass
 === ========= ===================================================== =====================================================
 
 Hold for shift against setup for func
@@ -234,9 +269,68 @@ Forwarded clock ``hb_clk``
 Three attempts missed the 150 ps: repeaters every 200 um on one minimum-width
 M6 track (234.5 ps, run record Top back end), a 0.16 um M6 trunk (180 router
 markers on M6's on-grid and rectangle-only rules, the same record), and
-repeaters every 135 um (273.3 ps, run 3). The path is 400 um on the only
-east-west layer free for it, whose minimum width gives about 12 ohm/um; more
-repeaters add more buffer delay than the shorter wires save. It stays listed.
+repeaters every 135 um (273.3 ps, run 3).
+
+Run 21's path was then measured stage by stage, on the routed database with
+the flow's extraction rules, at SS with the 5 % late derate (rise edge, as
+``make clock-tree`` reads it).
+
+========================== ============================================ ======== ========= =========
+Stage                      Cell or wire                                 Delay    Arrival   Out slew
+========================== ============================================ ======== ========= =========
+``u_pll/CLKOUT`` wire      M4 5.1 um and stubs, 292 ohm, 0.9 fF         0.2 ps   0.2 ps    0.6 ps
+core clock mux             AO22x2 SLVT, 5.3 fF (two buffer inputs)      28.6 ps  28.8 ps   32.3 ps
+``clock_core`` wire        M2 2.4 um                                    0.4 ps   29.2 ps   32.3 ps
+``clock_forward_0``        BUFx16f SLVT, 56.6 fF                        28.9 ps  58.1 ps   28.5 ps
+first trunk wire           M6 227 um at 0.032 um and M7 44 um, 188      71.9 ps  130.0 ps  216.7 ps
+                           VIA67, 4017 ohm, 52.0 fF, ``tp_clk`` branch
+``clock_forward_1``        BUFx16f SLVT, 34.9 fF                        37.1 ps  167.1 ps  29.5 ps
+second trunk wire          M6 196 um at 0.032 um, M7 20 um, 170 VIA67,  54.0 ps  221.1 ps  165.1 ps
+                           3913 ohm, 32.6 fF
+``clock_forward_2``        BUFx16f SLVT, 4.5 fF                         32.7 ps  253.8 ps  20.2 ps
+``hb_clk`` wire and port   M4 5.4 um                                    0.7 ps   254.4 ps  20.2 ps
+========================== ============================================ ======== ========= =========
+
+Of the 254.4 ps, the two trunk wires take 125.9 ps, the three buffers
+98.7 ps and the mux 28.6 ps; the late derate accounts for 12.1 ps. The plan's
+estimate of about 132 ps took the trunk as about 200 um of 0.16 um M6 a stage,
+near 480 ohm and 14 ps. The routed trunk is minimum-width M6, and its rule's
+0.096 um spacing found no straight track between the M6 landings of the
+supply stacks, which stand under every M7 strap on every rail (0.216 um
+apart in y). The router therefore cut the trunk into 2.7 um pieces and hopped
+onto M7 at each strap: 358 VIA67 on the two nets, about 36 % of their
+resistance. The slow edges at the ends of the wires (217 and 165 ps) cost the
+next buffers another 20 ps. The mux's second load, the sink tree's root, is
+worth 3 to 4 ps, so the path was kept on ``CLKOUT`` behind the core mux.
+
+The fourth attempt builds the wire that the plan assumed (plan, Clocks). The
+lane is 0.16 um M6, the next width of the layer's table, drawn by the clock
+tree stage as fixed wiring in straight on-track rectangles with via stacks to
+the buffers' pins, on the rail between two rows at the trunk's height. The
+rail's M6 landings and their V5 and V6 cuts are taken out under the lane, and
+M5 bars join its landings to those of the same net one rail above and below.
+Two BUFx16f SLVT buffers drive it, the second one drives the port, and the
+``tp_clk`` buffer stands beside the first. Run 34's path, measured the same
+way:
+
+========================== ============================================ ======== ========= =========
+Stage                      Cell or wire                                 Delay    Arrival   Out slew
+========================== ============================================ ======== ========= =========
+``u_pll/CLKOUT`` wire      M4 and stubs, 1.5 fF                         0.2 ps   0.2 ps    0.7 ps
+core clock mux             AO22x2 SLVT, 5.2 fF (two buffer inputs)      28.4 ps  28.7 ps   32.1 ps
+``clock_core`` wire        M2                                           0.5 ps   29.2 ps   32.2 ps
+``clock_forward_0``        BUFx16f SLVT, 54.4 fF                        32.8 ps  62.0 ps   49.8 ps
+first lane wire            0.16 um M6, 49.7 fF with the ``tp_clk``     15.2 ps  77.2 ps   65.5 ps
+                           buffer's input
+``clock_forward_1``        BUFx16f SLVT, 47.4 fF                        35.4 ps  112.6 ps  45.7 ps
+second lane wire and port  0.16 um M6 to the east edge, 43.4 fF         14.4 ps  127.0 ps  60.9 ps
+========================== ============================================ ======== ========= =========
+
+The wires now take 29.6 ps in place of 125.9 ps and the buffers 68.2 ps in
+place of 98.7 ps. The rising edge reaches ``hb_clk`` at 127.0 ps and the
+falling edge 133.6 ps after its own, which ``make clock-tree`` reports against
+the 150 ps limit; ``tp_clk`` reads 109.8 ps. The lane was not landed with
+run 34 (section Run 34), so ``hb_clk`` stays listed with run 21's figure.
 
 Closure run
 -----------
@@ -318,9 +412,10 @@ margin of their own (run 21). The routed offset of the slices' pins fell from
 
 The nets past the PLL, routed again on M4 to M7, took 6 wire pieces of two
 nets into the openings that the ring keeps for the PLL's pins (own layout
-check); the openings admit any net, and this stays listed. The same rule on
-the layout of 1231260 left 16 shorts (run 19), so it depends on the
-corridor's load and is judged on each build by the router's markers.
+check); the openings admitted any net until run 28 closed them (section PLL
+keep-out). The same rule on the layout of 1231260 left 16 shorts (run 19), so
+it depends on the corridor's load and is judged on each build by the router's
+markers.
 
 Run 21 (commit 2302cee) differs from run 20 only in the route ECO, which put
 a buffer before the 18 slice inputs under 25 ps of hold at FF. Its
@@ -440,6 +535,68 @@ The lock check passed at both levels there, and every own check ran and gave
 run 21's figures: the clock-tree, routed layout and budget checks fail on
 the three listed misses, and the others pass.
 
+Run 34
+------
+
+Run 34 builds the top with the closed PLL ring and its 5 um
+margin, the ``hb_clk`` lane and the slice budgets in every stage, on the slice
+closed to the budgets per interface. Global routing left no overflow but 4
+tracks on entries of no capacity at slice column A's west edge, the router
+finished clean in one call (309 s), and every call of the route ECO was
+clean. The flow read setup +5.0 ps at SS and hold +10.1 ps at FF in both
+modes after the ECO, and the SLVT step had nothing to do.
+
+Whole run of that layout (``signoff run signoff/wae_top.toml -j 12``),
+beside the locked limits, after the slice's whole run in a folder of its own::
+
+    PASS  slack        setup +4.1 ps func SS, hold +9.5 ps FF
+    PASS  electrical, clocks, ir, drc, lvs, crossings, grid, power, equiv, gatesim
+    FAIL  routing      5 of 9 items passed
+          fail rules/Metal_Spacing/M4: 55 ... _018718_ and obstruction: at 37.389 195.444 um
+          fail rules/Metal_Spacing/M5: 13 ... net16157 and obstruction: at 37.932 178.434 um
+          fail rules/Metal_Spacing/M6: 43 ... _020600_ and obstruction: at 40.032 178.576 um
+          fail rules/Metal_Spacing/M7: 16 ... net18673 and obstruction: at 40.032 192.720 um
+    FAIL  levels       wae_slice: no run of its own has judged this GDS
+    SIGNOFF FAIL wae_top (not signed off): 27 passed; failed: routing, levels
+
+The routing check reads the ring's obstructions as wide metal. The floorplan
+gives them the layers' least width as their effective width, so that a PLL
+pin's slot needs only the least spacing on each side (design review, R5-1),
+and the router then kept wires 24 nm from them: the PLL's own nets in their
+M4 slots, and the nets that pass the ring's east edge on M5 to M7 at
+40.032 um. Against wide metal M4 asks 72 nm. The layout was therefore not
+landed. The next attempt drops the effective width, so that the router keeps
+the wide spacing from every obstruction, and widens each slot by the same
+amount on each side. ``levels`` failed only because the slice's own run lay in
+another folder; the release run makes it in its default folder. The changes
+of run 34 are in ``runs/attempts/run34_closed_ring_lane_budgets.diff``.
+
+Own checks on the same layout (``make -k checks budgets views-compare
+cell-kinds`` and ``make check-cases-final``), all passing: flat setup +5.0 ps at SS, hold
++8.8 ps at FF in both modes; insertion 496.2 ps, skew 64.1 ps, ``tp_clk``
+109.8 ps and ``hb_clk`` 133.6 ps; the PLL ring holds no foreign cell or wire;
+every slice port budget is met (least margin 25.5 ps on ``rck_page``);
+scan shift of the stitched and routed netlists of both levels passes; the
+top's view agrees with flat timing within 1.6 ps at its inputs and reads its
+outputs 23.6 ps worse (``scan_out`` 58.8 ps). Every planted case fails its
+check, among them ``budgets_ack_tightened`` (2 of 26 ports over).
+
+The top's own cells by kind (``make cell-kinds``, from the placed and the
+routed DEF):
+
+================================ ========== ==========
+Kind                             Placed     Routed
+================================ ========== ==========
+logic                            42,667     42,581
+logic restructured by repair     913        1,066
+clock tree                       0          1,380
+repeaters                        28,390     29,128
+hold buffers                     0          21,506
+port buffers                     2,770      2,768
+ties                             24         24
+total                            74,764     98,453
+================================ ========== ==========
+
 PLL keep-out
 ------------
 
@@ -455,9 +612,47 @@ out 84 ps worse in setup. In the ECO alone, a strip over the edge's track
 moved the intrusion to another net, which used a window to change M4
 tracks; closing every opening round the PLL's own shapes put wide
 obstructions beside tracks that routed nets already used, and left 12 nets
-touching another net's metal. The keep-out stays listed with run 21's
-figure. The floorplan fix of run 22 is the one that removes the cause; it
-needs a closure of its own.
+touching another net's metal. The floorplan fix of run 22 is the one that
+removes the cause, and it needed a closure of its own.
+
+The fourth attempt changed the floorplan (run 28). The ring is closed to
+signal routing on M1 to M7 by obstructions over its whole area, except for
+one M4 track from each PLL pin to the ring's east edge, open by the wire's
+width and the least spacing on each side. Each obstruction edge lies past
+any track of its layer that would straddle the ring's boundary (M5 at
+40.008 um, M4 at 40.017 um). The router kept to the slots and the detailed
+route came out clean, but the route ECO left 17 to 24 markers after every
+call, and extraction refused the layout. Every marker lay within 6 um of the
+ring's north-east corner, and so did those of runs 25, 29 and 30::
+
+    Short  net:_025941_ net:net31991  (39.445, 213.184) - (40.211, 213.216) M6
+    Short  net:net12232 net:net31780  (40.080, 212.469) - (40.104, 212.579) M5
+    Short  net:net19062 net:net54210  (40.320, 211.637) - (40.352, 212.587) M7
+
+The nets that they named joined repair buffers legalized against the ring,
+on its north side (x 13 to 42 um, y 213 to 216 um) and on its east side
+(x 41 to 46 um). The wires between the strip's halves turn at the corner, and
+the buffers' pins took the tracks that the turns need. The rows now stop 5 um
+short of the ring on its north, east and south sides (run 32). The router
+then routed clean in one call, every call of the ECO was clean, and the
+routed layout measure found no foreign cell or wire in the ring. A wider west
+strip (run 31) would have broken the locked die area and left the corner as
+it was. Sign-off's routing check then failed run 34 on the spacing of wires to
+the ring's obstructions (section Run 34), so the layout was not landed and
+the keep-out stays listed with run 21's figure.
+
+================================== ============== ============== ==============
+Figure                             run 21         run 28         run 34
+================================== ============== ============== ==============
+ring obstructions                  slots and via  closed, one    closed, one
+                                   windows        M4 track a pin M4 track a pin
+rows off the ring                  1 um           1 um           5 um
+router markers, detailed route     0              0              0
+route ECO                          passes         19 faults      passes, 0
+                                                                 markers
+foreign wire pieces in the ring    6              not measured   0
+foreign cells in the ring          0              0              0
+================================== ============== ============== ==============
 
 Slice port budgets
 ------------------
@@ -528,12 +723,39 @@ route ECO                        passes      n/a            1,312        16 faul
 slice budgets, SS                7 of 26     not measured   not measured not measured
 ================================ =========== ============== ============ ============
 
-All three met the same limit: the ports that miss run between the slices and
+All three stopped at routing. The ports that miss run between the slices and
 the west strip's merges and links, or the east strip's gather, and the faster
-wires and repeaters that their budgets ask for go into the west strip and
-the 36 um corridor beside the PLL's ring, where every net between the strip's
-halves passes. The router had no room for them there. What would give the
-room is a wider strip or corridor, which the frozen outline (173,392 um2)
-does not allow, or a register stage on these ports, which the frozen RTL does
-not have. The budgets stay listed with run 21's figure; the flat timing of
-these ports is met.
+wires and repeaters that their budgets ask for go into the west strip and the
+corridor beside the PLL's ring. Runs 25 and 27 left their markers at the
+ring's north-east corner, as the keep-out's attempts did (section PLL
+keep-out).
+
+The split was then moved to what the routed top needs.
+Each interface whose worst outside delay in run 21 came within 30 ps of
+650 ps was given that delay with 30 ps, rounded up to 10 ps: records in
+720 ps, record checks in 660 ps, acknowledgements out 770 ps, grants and host
+writes out 740 ps. The slice, closed again to the smaller inside shares,
+signs off (setup +29.1 ps, hold +7.8 ps). On the top closed with the new
+views but without the budgets in its stages (run 32), 4 of 26 ports still took
+more than their new share, the read-check inputs by up to 74.8 ps, since the
+top's layout had moved under them. Run 34 then loaded the new budgets in every
+stage of the top, as run 26 did, on the floorplan with the ring's corners
+clear. It routed clean, and every port meets its budget at SS and at FF.
+The layout was not landed (section Run 34), so the budgets stay listed with
+run 21's figure, and the split and the slice closed to it are in run 34's
+changes.
+
+================================ =========== ============== ============
+Figure                           run 21      run 32         run 34
+================================ =========== ============== ============
+split                            650/350     per interface  per interface
+budgets in the top's stages      none        none           every stage
+instances after routed repair    110,057     109,387        109,127
+router markers, last call        0           0              0
+route ECO                        passes      passes         passes
+slice budgets over, SS           7 of 26     4 of 26        0 of 26
+least margin, SS                 -88.5 ps    -74.8 ps       +25.5 ps
+                                 (ack_data)  (rck_tag)      (rck_page)
+slice budgets over, FF (hold)    0           0              0
+================================ =========== ============== ============
+

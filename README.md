@@ -48,7 +48,7 @@ names another run.
 | Top setup, SS / hold, FF (sign-off) | at least 0 | +10.8 ps / +0.3 ps | top_closure run 21, 2302cee, whole run |
 | Flat setup, SS / hold, FF, both levels | at least 0 | +10.1 ps / +10.2 ps | top_closure run 21, make flat-timing |
 | Insertion from `CLKOUT` / skew, flat | 595 ps / 100 ps | 519.4 ps / 89.4 ps | top_closure run 21, make clock-tree |
-| Forwarded clocks `tp_clk` / `hb_clk` | 150 ps each | 93.8 ps / 254.4 ps (`hb_clk` miss) | top_closure run 21, make clock-tree |
+| Forwarded clocks `tp_clk` / `hb_clk` | 150 ps each | 102.1 ps / 287.0 ps at the later edge (`hb_clk` miss; 133.6 ps in run 34, not landed) | top_closure run 21, make clock-tree |
 | Slices' internal latency / clock pins | 250 ps / 300 ps | 225.5 to 226.6 ps / 255.3 to 285.1 ps | top_closure run 21, make clock-tree |
 | Port registers from their mean | 50 ps | 47.2 ps at FF, 0 of 2,819 over (sign-off clocks) | top_closure run 21, whole run |
 | SLVT share, both levels | at most 35% of cells | 2.9% (top 6.4%, slice 1.0%) | top_closure run 21, make layout-measure-final |
@@ -64,9 +64,17 @@ whole run in `runs/signoff.csv`.
 The misses stand in `signoff/pending` with their figures, and the run record
 `runs/top_closure.rst` gives the causes and the attempts.
 
-- `hb_clk` at 254.4 ps against 150 ps after three attempts (best 234.5 ps on
-  minimum-width M6; a 0.16 um M6 trunk broke the layer's on-grid rules; closer
-  repeaters were slower).
+- `hb_clk` at 287.0 ps at its falling edge (254.4 ps rising) against 150 ps
+  after three attempts (best 234.5 ps on minimum-width M6; a 0.16 um M6 trunk
+  broke the layer's on-grid rules; closer repeaters were slower).
+- Run 34 (`runs/attempts/run34_closed_ring_lane_budgets.diff`) closes all
+  three misses: the ring closed in the floorplan with its rows 5 um off it,
+  `hb_clk` at 133.6 ps on a drawn 0.16 um M6 lane, and every slice port
+  within a split set per interface and held in every stage of the top. Its
+  whole sign-off run passed slack, electrical, clocks, IR, DRC and LVS but
+  failed routing on 127 wires 24 nm from the ring's obstructions, which
+  sign-off reads as wide metal, so it is not landed. Release 1.1 waits on
+  that fix.
 - PLL keep-out: 6 wire pieces of two nets routed again on M4 to M7 lie up to
   16 nm inside the ring, in the via windows left for the PLL's pins. Closing
   the windows in the floorplan kept them out but cost the top's closure
