@@ -151,9 +151,11 @@ At power-up the order is the following:
    credit.
 
 A reset of the reference domain alone also resets the core, through the loss
-of lock. A reset of the core alone leaves the PLL running. While either reset
-is asserted every ready, valid and credit output is low and no port accepts a
-transfer.
+of lock. A reset of the core alone leaves the PLL running. A reference reset
+clears ``EN`` at the next rising edge of ``ref_clk``, and the core reset follows
+when ``LOCK`` falls, up to one reference cycle after ``ref_rst_n`` falls. While
+the core reset is asserted every ready, valid and credit output is low and no
+port accepts a transfer.
 
 The transport must drop all state held for the engine while ``tp_rst_n`` is
 low. Every line not reported by a commit acknowledgement, and every

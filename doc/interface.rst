@@ -154,6 +154,7 @@ The table is written only by configuration packets.
 The PLL control registers sample ``pll_en`` and ``pll_fbdiv`` on every rising
 edge of ``ref_clk`` and drive the PLL's ``EN`` and ``FBDIV`` pins. A reference
 reset clears both. While ``test_mode`` is 1, ``EN`` and ``FBDIV`` are held at 0.
+``pll_fbdiv`` may change only while ``pll_en`` is 0.
 
 Page distribution
 -----------------
@@ -191,8 +192,9 @@ v older                                       stale acknowledgement; dropped
 ============================================= ===============================
 
 A way can be replaced when it is invalid, or when its count of pending lines is
-zero and no commit acknowledgement of it is queued in its slice. Invalid ways
-are taken first, then the lowest-numbered replaceable way.
+zero and no commit acknowledgement of it is queued in its slice. The
+lowest-numbered invalid way is taken first, then the lowest-numbered
+replaceable way.
 
 A written line is pending until the host completes it. When the pending count
 of a version returns to zero, the slice queues a commit acknowledgement whose
@@ -252,9 +254,9 @@ A read check asks about one page. It is granted when the page has no entry in
 its slice's table or when the page's open version has no pending line, judged
 after every record of the page that was accepted earlier. If lines are pending,
 the read check waits in its slice's stalled-read queue and is granted after
-the version commits, with the same latency from the committing completion as an
-uncontended read check has from its lookup. Each read check is granted exactly once, with
-its tag.
+the version commits, eight cycles after the committing completion when nothing
+contends: a completion sampled at edge 0 gives ``rck_gnt_valid`` high in the
+cycle after edge 8. Each read check is granted exactly once, with its tag.
 
 Without contention a read check is granted six cycles after its request
 transfer: a request accepted at edge 0 gives ``rck_gnt_valid`` high in the cycle
@@ -278,8 +280,10 @@ slice's grant link is idle leaves at once and frees its place in the same
 cycle. Every other read check keeps its place until its grant leaves the slice.
 Read checks that are ready at the same time leave in the order of their places,
 starting at the place after the last one whose grant left from its place and
-wrapping from place ``STALL_DEPTH`` - 1 to place 0. A grant made at the lookup
-does not move that starting point, and a core reset sets it to place 0.
+wrapping from place ``STALL_DEPTH`` - 1 to place 0. A read check that leaves at
+its lookup does not move that starting point. One granted at its lookup while
+the grant link is busy leaves from its place and moves it. A core reset sets
+the starting point to place 0.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -294,49 +298,49 @@ see the new entry. Read checks are not held by a packet.
 Ordering where requests meet
 ----------------------------
 
-============================================================ ==============================
-Requests                                                     Outcome
-============================================================ ==============================
-records on ``rec0`` and ``rec1`` in one cycle                ``rec0`` is earlier for
-                                                             slices, regions and read
-                                                             checks
-records of one page on one or both streams                   looked up in the order of
-                                                             acceptance
-a read check and an earlier record of the same page          read check decided after the
-                                                             record's lookup
-a read check and an earlier record still on the slice link   read check sent no earlier
-                                                             than beat 3, and queued behind
-                                                             the record
-a record and a read check accepted in one cycle              the record is earlier
-a configuration packet and records                           earlier records, also those
-                                                             still in the top, retire
-                                                             before the entry is written,
-                                                             and later records see the new
-                                                             entry
-a resend and a later record that replaces its page's entry   the resend is still filtered
-two lookups of one set in consecutive cycles                 the second sees the first's
-                                                             update
-a completion and a record on the same way in one cycle       completion first
-a commit and a read check of the same page                   the read check is granted
-a record that parks as a commit of its set leaves the slice  the record is looked up again
-grants, acknowledgements, host writes of different slices    order is free
-acknowledgements of one slice                                in the order of the lookups
-                                                             and commits that made them
-reject or configuration and slice acknowledgements           order is free
-two commits of one page and version still queued             merged, the latest count is
-                                                             reported
-a commit and its queued commit moving to the pins            merged, offered with the
-                                                             latest count
-a commit and an offered commit of its page and version       not merged, a second commit
-                                                             follows
-a commit while the acknowledgement queue is full             the completion waits in the
-                                                             completion vector
-completions and a record or read check at the head of its    completions first, at most
-slice's queue                                                four in a row
-read checks of one slice ready to be granted together        in the order of their places,
-                                                             from the place after the last
-                                                             grant
-============================================================ ==============================
+======================================================================== ==============================
+Requests                                                                 Outcome
+======================================================================== ==============================
+records on ``rec0`` and ``rec1`` in one cycle                            ``rec0`` is earlier for
+                                                                         slices, regions and read
+                                                                         checks
+records of one page on one or both streams                               looked up in the order of
+                                                                         acceptance
+a read check and an earlier record of the same page                      read check decided after the
+                                                                         record's lookup
+a read check and an earlier record still on the slice link               read check sent no earlier
+                                                                         than beat 3, and queued behind
+                                                                         the record
+a record and a read check accepted in one cycle                          the record is earlier
+a configuration packet and records                                       earlier records, also those
+                                                                         still in the top, retire
+                                                                         before the entry is written,
+                                                                         and later records see the new
+                                                                         entry
+a resend and a later record that replaces its page's entry               the resend is still filtered
+two lookups of one set in consecutive cycles                             the second sees the first's
+                                                                         update
+a completion and a record on the same way in one cycle                   completion first
+a commit and a read check of the same page                               the read check is granted
+a record that parks as a commit of its set leaves the slice              the record is looked up again
+grants, acknowledgements, host writes of different slices                order is free
+acknowledgements of one slice                                            in the order of the lookups
+                                                                         and commits that made them
+a reject or configuration acknowledgement and any other acknowledgement  order is free
+two commits of one page and version still queued                         merged, the latest count is
+                                                                         reported
+a commit and its queued commit moving to the pins                        merged, offered with the
+                                                                         latest count
+a commit and an offered commit of its page and version                   not merged, a second commit
+                                                                         follows
+a commit while the acknowledgement queue is full                         the completion waits in the
+                                                                         completion vector
+completions and a record or read check at the head of its                completions first, at most
+slice's queue                                                            four in a row
+read checks of one slice ready to be granted together                    in the order of their places,
+                                                                         from the place after the last
+                                                                         grant
+======================================================================== ==============================
 
 Resets
 ------
@@ -349,8 +353,8 @@ The core reset is asserted while ``rst_n`` is low or the PLL's ``LOCK`` is low,
 and released two ``clk_core`` cycles after both are high. While ``test_mode``
 is 1 it follows ``rst_n`` alone.
 
-A reset of the reference domain alone clears ``EN``, so the PLL loses lock and
-the core is reset too. When the reference reset is released, ``EN`` and
+A reset of the reference domain alone clears ``EN`` at the next rising edge of
+``ref_clk``, so the PLL loses lock and the core is reset too. When the reference reset is released, ``EN`` and
 ``FBDIV`` load from their ports, the PLL locks again and the core reset is
 released.
 
@@ -393,8 +397,9 @@ Host-bridge duties
   credit returned R cycles after its write, 10 + R credits sustain one line a
   cycle on a channel (26 credits for R = 16).
 * Complete every write on the channel that carried it, with its tag, within 96
-  cycles for the full rate of two lines a cycle. A completion has no flow
-  control and may arrive in any cycle, in any order.
+  cycles, from the cycle in which ``wr_valid`` is high to the cycle in which
+  ``cpl_valid`` is high, for the full rate of two lines a cycle. A completion
+  has no flow control and may arrive in any cycle, in any order.
 * While ``hb_rst_n`` is low, drop the completions of earlier writes. After
   release, return the first credit only when every write taken before the reset
   has completed in host memory or has been dropped, then return the full credit
