@@ -139,6 +139,7 @@ module wae_tb;
   bit        credit_seen [2] = '{1'b0, 1'b0};
   int        resets_seen = 0;
   line_write resend_lines [$];
+  line_write lost_lines [$];
 
   // cycles with nothing held or moving
   int        quiet_cycles = 0;
@@ -201,6 +202,7 @@ module wae_tb;
   bit          tag_used [logic [15:0]];
   bit          page_used [page_t];
   int          wake_latency = -1;
+  int          credit_serial = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -865,6 +867,32 @@ module wae_tb;
              last_rck_accept - release_cycle);
     traffic_paused = 0;
   endtask
+
+  // a core reset, or a reference reset that also takes the PLL out of lock, between cases
+  task automatic reset_between_cases(string what, bit reference);
+    if (reference) begin
+      @(negedge ref_clk);
+      #1;
+      ref_rst_n = 1'b0;
+      wait (tp_rst_n === 1'b0);
+      repeat (4) @(negedge ref_clk);
+      #1;
+      ref_rst_n = 1'b1;
+    end else begin
+      @(posedge tp_clk);
+      #0.1;
+      rst_n = 1'b0;
+      wait (tp_rst_n === 1'b0);
+      wait_cycles(8);
+      rst_n = 1'b1;
+    end
+    measure_release(what, 2, 2);
+  endtask
+
+  function automatic void send_again(line_write lines [$]);
+    foreach (lines[i])
+      send(0, {KIND_LINE, lines[i].version, lines[i].line, lines[i].page, lines[i].mask, lines[i].data});
+  endfunction
 
   // random traffic over a pool of pages, at most four pages in any set
 
@@ -1831,6 +1859,7 @@ module wae_tb;
         grant_order_case(cases++ % 8, low);
   endtask
 
+
   // Read checks in every place of a slice wait on three pages: one on the
   // place above low, one on low, and the rest on the third page. They are
   // released in that order, each once the grants before it have left, so the
@@ -2601,7 +2630,102 @@ module wae_tb;
       release_hold(pending_page);
       wait_idle(1000, "DR-7 idle slots");
       $display("DR-7: %0d completions for idle slots ignored", stray);
+      few_credits();
     end
+  endtask
+
+  // Each case restarts the engine, because the bridge gives its credit
+  // count only after a reset. Slice 1 with one credit also comes up through
+  // a reference reset, as at power-up.
+  task automatic few_credits();
+    credit_case(1, 16, 16, '{1}, 1);
+    for (int s = 0; s < 8; s++)
+      credit_case(1, 16, 16, '{s}, 0);
+    credit_case(2, 1, 20, '{3}, 0);
+    credit_case(2, 1, 20, '{0, 5}, 0);
+    credit_case(2, 16, 16, '{2, 7}, 0);
+    credit_case(3, 16, 16, '{6}, 0);
+    credit_case(3, 1, 20, '{4, 1}, 0);
+    credit_case(3, 16, 16, '{2, 5}, 0);
+
+    // lines that a stopped channel never committed go again under the full count
+    for (int c = 0; c < 2; c++) begin
+      host[c].credit_count     = 32;
+      host[c].credit_delay_min = 1;
+      host[c].credit_delay_max = 8;
+    end
+    restart_engine("full host credits again", 0);
+    send_again(lost_lines);
+    wait_idle(3000, "lines of the credit cases sent again");
+  endtask
+
+  task automatic restart_engine(string what, bit reference);
+    reset_between_cases(what, reference);
+    foreach (resend_lines[i])
+      lost_lines.push_back(resend_lines[i]);
+    config_serial++;
+    send(0, config_record(0, 1, '0, '1, {8'hc0, 32'(config_serial)}, 16'(config_serial), 6'd0));
+    wait_idle(1000, what);
+  endtask
+
+  // Twenty one-line versions of distinct pages of one or two slices, back
+  // to back on both streams, against a few credits on each channel. With
+  // fewer than 10 + R credits the channel may slow down but never stop
+  // (interface, Host-bridge duties). The bound gives each line R + 64 cycles
+  // of one credit, enough for the reservation nine cycles ahead and a few
+  // start slots taken by slices with no line, and 200 cycles more for the
+  // first write and the last commit.
+  task automatic credit_case(int credits, int delay_min, int delay_max, int slices [$], bit reference);
+    page_t  pages [$];
+    page_t  page;
+    longint start;
+    int     limit;
+    int     written;
+    int     committed;
+    string  what;
+
+    what = $sformatf("%0d host credits a channel returned %0d to %0d cycles after their writes, slice %0d",
+                     credits, delay_min, delay_max, slices[0]);
+    if (slices.size() > 1)
+      what = $sformatf("%s and %0d", what, slices[1]);
+    for (int c = 0; c < 2; c++) begin
+      host[c].credit_count     = credits;
+      host[c].credit_delay_min = delay_min;
+      host[c].credit_delay_max = delay_max;
+      host[c].latency_min      = 5;
+      host[c].latency_max      = 5;
+      host[c].holdoff_min      = 3;
+      host[c].holdoff_max      = 3;
+    end
+    restart_engine(what, reference);
+
+    // the first page of the first case is 0x26d
+    credit_serial++;
+    for (int k = 0; k < 20; k++) begin
+      page = page_in(8'h00, slices[k % slices.size()], (13 + 3 * k) % 64, credit_serial);
+      pages.push_back(page);
+      send_line(k % 2, page, 16'h0001, rng.range(0, 63));
+    end
+
+    limit = 200 + 20 * (delay_max + 64) / credits;
+    start = cycle;
+    do begin
+      wait_cycles(1);
+      written   = 0;
+      committed = 0;
+      foreach (pages[k]) begin
+        written += model.written_count(pages[k]);
+        if (model.commit_count(pages[k], 16'h0001) == 0)
+          committed++;
+      end
+    end while (committed < 20 && cycle - start < limit);
+    if (committed < 20) begin
+      fail($sformatf("%s: %0d of 20 lines written and %0d committed after %0d cycles",
+                     what, written, committed, limit));
+      return;
+    end
+    $display("%s: 20 lines committed in %0d cycles, bound %0d", what, cycle - start, limit);
+    wait_idle(500, what);
   endtask
 
   task automatic test_scan_clock();
@@ -2740,6 +2864,7 @@ module wae_tb;
       "ack_backpressure": watchdog_ns = 60000.0;
       "versions":         watchdog_ns = 40000.0;
       "full_set":         watchdog_ns = 60000.0;
+      "reset_core":       watchdog_ns = 60000.0;
       "test_mode":        watchdog_ns = 150000.0;
       default:            watchdog_ns = 25000.0;
     endcase
