@@ -1857,8 +1857,130 @@ module wae_tb;
     for (int low = 0; low < STALL_DEPTH - 2; low++)
       if (low % 4 < 2)
         grant_order_case(cases++ % 8, low);
+
+    for (int records = 1; records <= 4; records++) begin
+      waiting_check_case(2 * records - 2, records, 0);
+      waiting_check_case(2 * records - 1, records, 1);
+    end
   endtask
 
+  // Every place of a slice waits on page A, and one more read check X of A
+  // waits in the top's request register. Later records of the slice, of
+  // another page or further lines of A, then cross the record link ahead of
+  // X. Once A commits, X must still reach the slice and be granted exactly
+  // once, and rck_req_ready must rise again (interface, Read checks). The
+  // bound of 400 cycles from A's release covers the STALL_DEPTH + 1 grants
+  // at one every three cycles on the slice's grant link with ample margin.
+  task automatic waiting_check_case(int slice, int records, bit same_page);
+    page_t       page;
+    page_t       other;
+    version_t    version;
+    version_t    other_version;
+    logic [15:0] tags [$];
+    logic [15:0] last;
+    longint      accepted;
+    longint      released;
+    longint      ready_again;
+    int          line;
+    int          stream;
+    int          quiet;
+    int          granted;
+    string       state;
+    string       what;
+
+    what = $sformatf("read check waiting in the top for slice %0d behind %0d later records of %s",
+                     slice, records, same_page ? "its own page" : "another page");
+    page          = fresh_page(slice, rng.range(0, 63));
+    other         = fresh_page(slice, other_set(set_of(page)));
+    version       = 16'(rng.range(0, 65535));
+    other_version = 16'(rng.range(0, 65535));
+    line          = rng.range(0, 59);
+    hold(page);
+    send_line(0, page, version, line);
+    wait_written(page, 1, 200, what);
+
+    // every place of the slice
+    for (int i = 0; i < STALL_DEPTH; i++)
+      tags.push_back(send_read_check(page));
+    quiet = 0;
+    while (rck_queue.size() > 0 || rck_offer_valid) begin
+      wait_cycles(1);
+      if (++quiet > 200) begin
+        fail($sformatf("%s: the slice did not take %0d read checks", what, STALL_DEPTH));
+        break;
+      end
+    end
+    wait_cycles(20);
+    foreach (tags[i])
+      expect_pending(tags[i], what);
+
+    // X, then the records from the cycle after its transfer or a little later
+    last = send_read_check(page);
+    quiet = 0;
+    while (!(rck_taken && rck_offer[55:40] == last)) begin
+      wait_cycles(1);
+      if (++quiet > 100) begin
+        fail($sformatf("%s: read check %04h not taken into the request register", what, last));
+        break;
+      end
+    end
+    accepted = cycle;
+    wait_cycles(rng.range(0, 3));
+    stream = rng.range(0, 1);
+    for (int r = 0; r < records; r++)
+      if (same_page)
+        send_line((stream + r) % 2, page, version, line + 1 + r);
+      else
+        send_line((stream + r) % 2, other, other_version, r);
+    if (same_page)
+      wait_written(page, 1 + records, 200, what);
+    else
+      wait_written(other, records, 200, what);
+
+    // no grant of the slice can leave while A is held, so the port stays closed
+    repeat (60) begin
+      wait_cycles(1);
+      if (rck_req_ready === 1'b1) begin
+        fail($sformatf("%s: rck_req_ready high while every place of the slice waits", what));
+        break;
+      end
+    end
+    foreach (tags[i])
+      expect_pending(tags[i], what);
+    expect_pending(last, what);
+
+    release_hold(page);
+    released    = cycle;
+    ready_again = -1;
+    do begin
+      wait_cycles(1);
+      if (ready_again < 0 && rck_req_ready === 1'b1)
+        ready_again = cycle;
+      granted = grant_cycle.exists(last);
+      foreach (tags[i])
+        granted += grant_cycle.exists(tags[i]);
+    end while ((granted < STALL_DEPTH + 1 || ready_again < 0) && cycle - released < 400);
+    if (!grant_cycle.exists(last) || ready_again < 0) begin
+      state = grant_cycle.exists(last) ? "is granted" : "is not granted";
+      state = {state, ready_again < 0 ? " and rck_req_ready is low" : " and rck_req_ready is high"};
+      fail($sformatf("%s: read check %04h taken at cycle %0d %s 400 cycles after page %010h was released, %0d of %0d earlier read checks granted",
+                     what, last, accepted, state, page, granted - grant_cycle.exists(last), STALL_DEPTH));
+
+      // The lost read check keeps the port closed for good, so the engine is
+      // reset for the next case and its uncommitted lines are sent again.
+      reset_between_cases(what, 0);
+      configure_pools(0);
+      send_again(resend_lines);
+      wait_idle(2000, what);
+      return;
+    end
+    if (granted < STALL_DEPTH + 1)
+      fail($sformatf("%s: %0d of %0d read checks granted 400 cycles after page %010h was released",
+                     what, granted, STALL_DEPTH + 1, page));
+    $display("%s: read check %04h granted %0d cycles and rck_req_ready high %0d cycles after the release",
+             what, last, grant_cycle[last] - released, ready_again - released);
+    wait_idle(1000, what);
+  endtask
 
   // Read checks in every place of a slice wait on three pages: one on the
   // place above low, one on low, and the rest on the third page. They are
