@@ -34,6 +34,7 @@ module wae_gather
 );
 
   logic [1:0]                            phase_q;
+  logic [1:0]                            offer_q;
   logic [7:0]                            credit_q;
   logic [3:0]                            first_select_q;
   logic                                  credit_return_q;
@@ -71,8 +72,11 @@ module wae_gather
   assign second_slice = phase_q + 2'd2;
   assign third_slice = phase_q + 2'd1;
 
-  // start against a reserved host credit
-  assign issue = (credit_q != '0) || credit_return_q;
+  // start against a reserved host credit, offered to the slices in turn: a
+  // credit waits for the slot of the slice after the last one offered, since
+  // a few credits that keep the slot rhythm would otherwise visit the same
+  // slices for good and leave the others without a start
+  assign issue = ((credit_q != '0) || credit_return_q) && (phase_q == offer_q);
 
   // beat 0 due from the slice started five cycles ago, picked by a one-hot
   // copy of the slot so that the pins reach the counter through few gates
@@ -85,6 +89,7 @@ module wae_gather
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_q <= '0;
+      offer_q <= '0;
       first_select_q <= 4'b1000;
       credit_q <= '0;
       credit_return_q <= 1'b0;
@@ -93,6 +98,7 @@ module wae_gather
       answered_q <= '0;
     end else begin
       phase_q <= phase_q + 2'd1;
+      offer_q <= offer_q + 2'(issue);
       first_select_q <= {first_select_q[2:0], first_select_q[3]};
       credit_q <= release_credit ? credit_back : credit_kept;
       credit_return_q <= wr_credit;

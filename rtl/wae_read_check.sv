@@ -91,7 +91,9 @@ module wae_read_check
 
   assign ahead_count = first_q ? 3'(unsent[slice_q]) : ahead_count_q;
   assign ahead_held = first_q ? snapshot_held : ahead_held_q;
-  assign finishing = last_beat[slice_q];
+  // a beat 3 seen with no record left ahead belongs to a record accepted
+  // after the request, which the count must not take
+  assign finishing = last_beat[slice_q] && (ahead_count != '0);
   assign entering = |(ahead_held & pass);
 
   // the last record ahead may load its beat 3 at the same edge, since the

@@ -2296,9 +2296,7 @@ module wae_tb;
     foreach (tags[i])
       expect_pending(tags[i], "stalled-read queue before release");
 
-    // Records still pass every waiting read check. They go before the read
-    // check that finds no place, because a record of the slice passing that
-    // one in the top's request register leaves it waiting for good.
+    // records still pass every waiting read check
     passing = fresh_page(slice, other_set(set_of(pages[3])));
     version = 16'(rng.range(0, 65535));
     for (int l = 0; l < 4; l++)
