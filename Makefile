@@ -53,5 +53,5 @@ signoff: slice-final slice-views top-final top-power-sources-check views
 	@status=0; \
 	$(SIGNOFF) run signoff/wae_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/wae_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(MAKE) -k checks budgets views-compare cell-kinds || status=1; \
+	$(MAKE) -k checks budgets views-compare sdc-references cell-kinds || status=1; \
 	exit $$status

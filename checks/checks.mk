@@ -198,6 +198,33 @@ budgets:
 	test $$status -eq 0 || { echo "budgets: FAIL, see $(BUDGET_BUILD)"; exit 1; }; \
 	echo "budgets: PASS, $(BUDGET_BUILD)"
 
+# reference registers of the written constraints against the timer's choice
+# on each level's extracted layout
+REFERENCE_BUILD ?= $(CHECK_BUILD)/sdc_references
+REFERENCE_RUNS = wae_top_func wae_top_shift wae_slice_func wae_slice_shift
+
+# $(1) level, $(2) mode, $(3) written constraints, $(4) report, $(5) layout
+define reference_run
+mkdir -p $(dir $(4)); rm -f $(4); \
+REFERENCE_LEVEL=$(1) REFERENCE_MODE=$(2) REFERENCE_WRITTEN=$(3) REFERENCE_REPORT=$(4) \
+  REFERENCE_ODB=$(5) REFERENCE_SPEF=$(VIEWS_BUILD)/$(1)_ss.spef \
+  REFERENCE_SLICE_LIB=$(VIEWS_BUILD)/wae_slice_ss.lib \
+  timeout $(CHECK_TIMEOUT) $(LAYOUT_RUN) checks/sdc_references.tcl > $(basename $(4)).log 2>&1
+endef
+
+.PHONY: sdc-references
+sdc-references:
+	$(layout_tools)
+	@status=0; for run in $(REFERENCE_RUNS); do \
+	  level=$${run%_*}; mode=$${run##*_}; odb=$(TOP_FINAL).odb; \
+	  test $$level = wae_slice && odb=$(SLICE_FINAL).odb; \
+	  $(call reference_run,$${level},$${mode},$(VIEWS_BUILD)/$${run}.sdc,$(REFERENCE_BUILD)/$${run}.rpt,$${odb}) || status=1; \
+	  grep -E '^(PASS|FAIL) ' $(REFERENCE_BUILD)/$$run.rpt 2>/dev/null \
+	    || { echo "FAIL $$run no report, the session stopped: see $(REFERENCE_BUILD)/$$run.log"; status=1; }; \
+	done; \
+	test $$status -eq 0 || { echo "sdc references: FAIL, see $(REFERENCE_BUILD)"; exit 1; }; \
+	echo "sdc references: PASS, $(REFERENCE_BUILD)"
+
 # scan shift on the routed netlists
 SCAN_ROUTED_wae_slice = $(FINAL_SLICE).v
 SCAN_ROUTED_wae_top = $(FINAL_TOP).v $(FINAL_SLICE).v
@@ -286,6 +313,12 @@ check-cases-final: $(CHECK_CELLS)
 	@$(call expect_failure,scan_shift_chain_cut_routed_top,SCAN FAIL chain,$(CASES)/scan_shift_chain_cut_routed_top/scan_shift.rpt,\
 	  CASE_IN=$(FINAL_TOP).v CASE_OUT=$(CASES)/scan_shift_chain_cut_routed_top.v tclsh tests/cases/scan_shift_chain_cut.tcl,\
 	  $(call scan_shift_run,wae_top,$(CASES)/scan_shift_chain_cut_routed_top.v $(FINAL_SLICE).v,$(CASES)/scan_shift_chain_cut_routed_top))
+	@$(call need_inputs,$(TOP_FINAL).odb $(VIEWS_BUILD)/wae_top_ss.spef $(VIEWS_BUILD)/wae_slice_ss.lib,sdc_reference_before_parasitics)
+	@$(call expect_failure,sdc_reference_before_parasitics,FAIL wae_top,$(CASES)/sdc_reference_before_parasitics.rpt,\
+	  VIEWS_LEVEL=wae_top VIEWS_MODE=func VIEWS_ODB=$(TOP_FINAL).odb VIEWS_SPEF=$(VIEWS_BUILD)/wae_top_ss.spef \
+	    VIEWS_SLICE_LIB=$(VIEWS_BUILD)/wae_slice_ss.lib VIEWS_OUT=$(CASES)/sdc_reference_before_parasitics \
+	    $(LAYOUT_RUN) tests/cases/sdc_reference_before_parasitics.tcl,\
+	  $(call reference_run,wae_top,func,$(CASES)/sdc_reference_before_parasitics/wae_top_func.sdc,$(CASES)/sdc_reference_before_parasitics.rpt,$(TOP_FINAL).odb))
 	@$(call need_inputs,$(FLAT_INPUTS),flat_timing_slow_path)
 	@$(call expect_failure,flat_timing_slow_path,slow_path_buffer_60,$(CASES)/flat_timing_slow_path.rpt,\
 	  CASE_IN=$(FINAL_TOP).v CASE_OUT=$(CASES)/flat_timing_slow_path.v tclsh tests/cases/flat_timing_slow_path.tcl,\

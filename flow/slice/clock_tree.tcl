@@ -18,8 +18,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 
 # port budgets now count from the mean arrival of the tree
 set ::clock_tree_built 1
-read_constraints $::env(SLICE_SDC_FUNC)
 estimate_parasitics -placement
+read_constraints $::env(SLICE_SDC_FUNC)
 set before [corner_slacks]
 
 # repair at both corners
@@ -31,8 +31,8 @@ set after [corner_slacks]
 # Shift mode holds rst_n to the clock of the reset synchronizers, which the
 # functional mode leaves free. The switch drops the functional constraints.
 set_mode shift
-read_constraints $::env(SLICE_SDC_SHIFT)
 estimate_parasitics -placement
+read_constraints $::env(SLICE_SDC_SHIFT)
 set shift_before [corner_slacks]
 repair_timing -hold -hold_margin $hold_margin
 

@@ -31,6 +31,7 @@ set rounds {}
 set markers {}
 while {1} {
   extract_for_timing $spef
+  read_constraints $::env(SLICE_SDC_FUNC)
   set limits [limit_violations]
   lappend rounds "[corner_slacks]\n$limits pins over their slew or load limit"
   if {([worst_slack -max] >= 0 && [worst_slack -min] >= $hold_floor && $limits == 0) ||

@@ -15,7 +15,6 @@ read_corner_libraries
 if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
-read_constraints $::env(SDC)
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -38,6 +37,10 @@ switch $stage {
     set title "routed and filled, extracted parasitics"
   }
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints find when they are read, so they follow the wires.
+read_constraints $::env(SDC)
 
 set report $build/reports/timing_${stage}_$mode.rpt
 set summary [join [lmap line [split [corner_slacks] "\n"] { string cat "$mode  " $line }] "\n"]

@@ -22,6 +22,6 @@ read_db $::env(VIEWS_ODB)
 # is named in the written file, which then stands without the helper that
 # finds it.
 set ::clock_tree_built 1
-read_sdc constraints/${level}_$mode.sdc
 read_spef $::env(VIEWS_SPEF)
+read_sdc constraints/${level}_$mode.sdc
 write_sdc -digits 3 $::env(VIEWS_OUT)/${level}_$mode.sdc
