@@ -178,7 +178,10 @@ dict for {name slew} $slow {
 # freely: in the closure run a delay cell (HB1xp67) drove ten scan enables,
 # at 353.6 ps in sign-off (15 of its 19 pins over the limit). Their slews are
 # read with the case analysis lifted, and a buffer or delay cell weaker than
-# x12 that drives a slow one gets the strong buffer of its flavour.
+# x12 that drives a slow one gets the strong buffer of its flavour, an
+# inverter weaker than x11 the x11 inverter. An INVxp33 left by the repairs
+# drove two scan enables at 640 ps in sign-off (run 36 of the run record Top
+# closure).
 unset_case_analysis [get_ports {scan_en test_mode}]
 lassign [slow_nets $slew_target] held_slow held_before
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -196,6 +199,11 @@ dict for {name slew} $held_slow {
   if {[regexp {^(?:BUFx([0-9]+)f?|HB[0-9]xp67)_ASAP7_75t_([A-Z]+)$} $master -> drive flavour]
       && ($drive eq "" || $drive < 12)} {
     replace_cell [$driver_inst getName] BUFx12f_ASAP7_75t_$flavour
+    lappend resized [$driver_inst getName]
+    incr held_resized
+  } elseif {[regexp {^INVx(?:p[0-9]+|([0-9]+))_ASAP7_75t_([A-Z]+)$} $master -> drive flavour]
+      && ($drive eq "" || $drive < 11)} {
+    replace_cell [$driver_inst getName] INVx11_ASAP7_75t_$flavour
     lappend resized [$driver_inst getName]
     incr held_resized
   }
