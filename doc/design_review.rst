@@ -236,17 +236,19 @@ reviewer who had no part in it, from the requirements, the plan and the
 routed figures of run 21: the closed PLL ring (R5), the forwarded clock's
 lane (R6), the slice port split (R7) and a wider west strip (R8). Runs are
 those of the run record Top closure. Run 34 built R5 to R7 together; its
-sign-off failed routing on the case of R5-1, so none of the three is landed
-yet and their changes stand in ``runs/attempts``.
+sign-off failed routing on the case of R5-1. Run 35 built them again with the
+ring drawn as lines and missed setup, so none of the three is landed yet and
+their changes stand in ``runs/attempts``.
 
 ===== ============================================ ======== ============================================ ==============================
 Id    Failing case                                 Severity Fix                                          Covered by
 ===== ============================================ ======== ============================================ ==============================
-R5-1  The slot left for each PLL pin is the wire's high     Open: the router kept the least spacing, but run 34 sign-off routing:
-      width and the least spacing on each side,             sign-off reads the obstructions as wide      127 wires 24 nm from the
-      which holds only if the router reads the              metal and failed 127 wires beside them; the  ring's obstructions
-      obstructions at their effective width; as             next attempt drops the effective width and
-      wide metal, M4 asks 72 nm beside them                 widens the slots
+R5-1  The slot left for each PLL pin is the wire's high     Open: as wide metal without an effective     run 34 sign-off routing:
+      width and the least spacing on each side,             width the ring jammed the router at the      127 wires 24 nm from the
+      which holds only if the router reads the              slots' mouths (run 35); drawn as lines of    ring's obstructions; run 35
+      obstructions at their effective width; as             least width on every track, with each pin's  routed clean in one call,
+      wide metal, M4 asks 72 nm beside them                 track open, it routes clean; run 35's top    not judged by sign-off
+                                                            missed setup and is not landed
 R5-2  The pushed edges keep no wire out by         low      The comment and the run record credit the    reading of the floorplan
       themselves; the closed windows remove the             closed windows; the push stays as the        script and run record
       cause                                                 guard against a straddling track

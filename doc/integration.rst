@@ -12,7 +12,7 @@ clock and time the block.
 
 Both levels read SIGNOFF PASS in their last whole sign-off runs; the
 project's own checks that still miss are listed at the end. Figures marked *
-are those of the top's layout of commit 2302cee (run 21 of the run record Top
+are those of the layout of commit 7743a12 (run 36 of the run record Top
 closure).
 
 Outline and pins
@@ -65,22 +65,25 @@ Clock        Source                 Period   Insertion from ``CLKOUT``  Use
                                                                         registers
 ``scan_clk`` input port             10 ns                               every flip-flop while
                                                                         ``test_mode`` is 1
-``tp_clk``   output, ``clk_core``   1.000 ns 93.8 ps at the port*       transport, west
-``hb_clk``   output, ``clk_core``   1.000 ns 254.4 ps at the port*      host bridge, east
+``tp_clk``   output, ``clk_core``   1.000 ns 122.0 ps at the port*      transport, west
+``hb_clk``   output, ``clk_core``   1.000 ns 291.1 ps at the port*      host bridge, east
 ============ ====================== ======== ========================== ==========================
 
 Budgets at the ports count from the mean arrival of ``clk_core`` at the block's
 registers, so the transport's and the host bridge's trees must balance their
-registers to that mean. At the slow corner the mean arrival is 436.0 ps*
+registers to that mean. At the slow corner the mean arrival is 432.6 ps*
 after ``CLKOUT`` (``wae_top_ss_clock.txt`` of the views of that layout), and every
 port register must lie within 50 ps of it. A neighbour therefore inserts about
-342 ps* from the ``tp_clk`` pin, or about 182 ps* from the ``hb_clk`` pin, to
+322 ps* from the rising edge at the ``tp_clk`` pin (110.3 ps*), or about
+175 ps* from that at the ``hb_clk`` pin (257.6 ps*), to
 its registers. ``make views`` writes the figures of the built layout at each
 corner into ``wae_top_CORNER_clock.txt``.
 
-The tree of ``clk_core`` reaches any sink at most 519.4 ps* after ``CLKOUT``
-against the limit of 595 ps. The slices' clock pins see it 255.3 to 285.1 ps*
-after ``CLKOUT``, and their own trees add 225.5 to 226.6 ps*. In the functional
+The tree of ``clk_core`` reaches any sink at most 509.9 ps* after ``CLKOUT``
+against the limit of 595 ps. The slices' clock pins see it 246.7 to 277.3 ps*
+after ``CLKOUT``, and their own trees add 231.2 to 232.5 ps*. The forwarded
+clocks' figures in the table are those of their later edge, rising or
+falling. In the functional
 mode ``test_mode`` and ``scan_en`` must be 0.
 
 Port budgets
@@ -190,13 +193,12 @@ the slow corner.
 ============================== ========= ==================================
 Share                          Limit     Measured
 ============================== ========= ==================================
-``wae_top``, VDD and VSS       2%        1.75% VDD, 1.61% VSS*
+``wae_top``, VDD and VSS       2%        1.76% VDD, 1.61% VSS*
 ``wae_slice``, VDD and VSS     1%        0.91%*
 ``VDD_PLL`` at the PLL pins    2%        0.49%*
 ============================== ========= ==================================
 
-The slice's figure is that of its sign-off run (run record Slice back end),
-and the top's that of the top's sign-off run.
+Each figure is that of the level's whole sign-off run of run 36.
 
 PLL
 ---
@@ -308,6 +310,8 @@ Target                   Builds or runs
                          ``top-final``
 ``make views-compare``   the top's SS view against flat timing at its ports
 ``make budgets``         the slices' port budgets against flat timing of both levels
+``make sdc-references``  the reference register of every port delay in the written SDC
+                         against the timer's choice on the extracted layout
 ``make flat-timing``     setup and hold of both levels flat with their parasitics
 ``make clock-tree``      insertion, skew and the forwarded clocks from ``CLKOUT``
 ``make signoff``         both levels to GDS, the views, the sign-off command and the
@@ -320,30 +324,37 @@ Accuracy of the views
 ``make views-compare`` times the top's SS view in a wrapper with the
 functional budgets, each port delay taken from the reference register's
 arrival in the flat timing, and sets the port slacks beside those of flat
-timing of both levels. On the layout of 2302cee* the inputs agree within
-1.5 ps at setup and 1.7 ps at hold (0.5 ps on the PLL's control inputs), and
-the outputs read 23 to 52 ps worse in the view: about 26 ps on most, 44 ps on
-the outputs of ``hb1_*`` and 51 ps on those of ``hb0_*`` and ``scan_out``.
+timing of both levels. On the layout of 7743a12* the inputs agree within
+1.5 ps at setup and 1.7 ps at hold (0.2 ps on the PLL's control inputs), and
+the outputs read 22 to 55 ps worse in the view: about 25 ps on every output
+but ``scan_out``, which reads 55 ps worse.
 Flat timing credits the part of the tree that a port register shares with the
 reference register, which a view can't see, so the view is pessimistic at the
 outputs by about that much.
 
 ``make budgets`` holds each slice port to the 650 ps that the slice leaves
 outside for setup and the 0 ps for hold, worst of the eight slices, with the
-flat slack at the pin beside it. On the layout of 2302cee* 7 of 26 ports take
+flat slack at the pin beside it. On the layout of 7743a12* 14 of 26 ports take
 more than their budget at SS and none at FF; the misses are below. Each still
 has positive flat slack, since the slices meet their own paths with margin.
 
 ================ ======== ========= ========== =========================== ==========
 Slice port       Corner   Budget    Outside    Worst pin                   Flat slack
 ================ ======== ========= ========== =========================== ==========
-``ack_data``     SS       650 ps    738.5 ps   ``u_slice_4/ack_data[24]``  +33.3 ps*
-``hwr_data``     SS       650 ps    708.2 ps   ``u_slice_3/hwr_data[2]``   +63.1 ps*
-``ack_valid``    SS       650 ps    702.9 ps   ``u_slice_6/ack_valid``     +17.9 ps*
-``gnt_tag``      SS       650 ps    702.8 ps   ``u_slice_7/gnt_tag[6]``    +65.7 ps*
-``gnt_valid``    SS       650 ps    690.7 ps   ``u_slice_1/gnt_valid``     +11.7 ps*
-``rec_data``     SS       650 ps    682.7 ps   ``u_slice_6/rec_data[23]``  +61.6 ps*
-``rec_mask``     SS       650 ps    674.2 ps   ``u_slice_4/rec_mask[0]``   +60.8 ps*
+``ack_data``     SS       650 ps    769.3 ps   ``u_slice_7/ack_data[50]``  +14.5 ps*
+``gnt_tag``      SS       650 ps    742.0 ps   ``u_slice_7/gnt_tag[6]``    +44.6 ps*
+``rec_data``     SS       650 ps    741.3 ps   ``u_slice_4/rec_data[1]``   +11.1 ps*
+``rck_page``     SS       650 ps    739.7 ps   ``u_slice_4/rck_page[5]``   +16.9 ps*
+``rck_tag``      SS       650 ps    728.8 ps   ``u_slice_4/rck_tag[15]``   +18.0 ps*
+``hwr_data``     SS       650 ps    719.1 ps   ``u_slice_3/hwr_data[58]``  +45.2 ps*
+``rec_side``     SS       650 ps    711.4 ps   ``u_slice_7/rec_side[13]``  +17.1 ps*
+``scan_out``     SS       650 ps    705.1 ps   ``u_slice_2/scan_out[2]``   +27.1 ps*
+``ack_valid``    SS       650 ps    703.8 ps   ``u_slice_4/ack_valid``     +14.1 ps*
+``ack_take``     SS       650 ps    702.7 ps   ``u_slice_7/ack_take``      +30.2 ps*
+``rck_valid``    SS       650 ps    673.6 ps   ``u_slice_4/rck_valid``     +73.4 ps*
+``rec_mask``     SS       650 ps    672.8 ps   ``u_slice_7/rec_mask[4]``   +42.2 ps*
+``rec_first``    SS       650 ps    654.9 ps   ``u_slice_7/rec_first``     +70.9 ps*
+``gnt_valid``    SS       650 ps    652.8 ps   ``u_slice_5/gnt_valid``     +34.8 ps*
 ================ ======== ========= ========== =========================== ==========
 
 The slices far from the west edge send acknowledgements to, and take records
@@ -353,7 +364,8 @@ they leave these wires alone while the top's own slack is positive. Three
 attempts loaded the budgets into the repairs (runs 25 to 27 of the run record
 Top closure); each stopped at routing, since the buffers and faster wires
 that the budgets ask for found no room in the west strip and the corridor
-beside the PLL ring. The budgets stand as planned and the misses are open.
+beside the PLL ring. A split per interface, held in every stage of the
+top, met every budget on the layout of run 34, which is not landed. The budgets stand as planned and the misses are open.
 
 Open items
 ----------
@@ -361,13 +373,16 @@ Open items
 =========================================== ========================== ==========
 Item                                        Figure                     Limit
 =========================================== ========================== ==========
-``hb_clk`` insertion from ``CLKOUT``        254.4 ps*                  150 ps
-signal wires inside the PLL keep-out ring   6 pieces of two nets, up   none but the
-                                            to 16 nm inside*           PLL's own
-slice port budgets                          7 at SS*                   none
+``hb_clk`` insertion from ``CLKOUT``        291.1 ps*                  150 ps
+slice port budgets                          14 at SS*                  none
 =========================================== ========================== ==========
 
 Each miss stands with its cause in the sign-off pending list and in the run
 record Top closure. Sign-off's slack, electrical, clock, IR drop, DRC, LVS
-and routing checks pass at both levels: top setup +10.8 ps* at SS, hold
-+0.3 ps* at FF, IR drop 1.75%* on VDD.
+and routing checks pass at both levels: top setup +13.1 ps* at SS, hold
++7.0 ps* at FF, IR drop 1.76% on VDD*.
+
+The PLL keep-out ring holds no foreign cell or wire on this layout*. Its via
+windows at the east edge stay open to the router, and earlier layouts put
+wires of other nets into them, so every new layout must be measured again
+(``make layout-measure-final``).

@@ -42,6 +42,9 @@ top_closure slice       trial   slice     routed    +29.1     0         +7.8 FF 
 top_closure run 32      trial   top       routed    -17.3     -52.3     +6.1 FF  0     n/a        sign-off, --only
 top_closure run 33      trial   top       routed    -8.6      -66.1     +2.8 FF  0     n/a        flow
 top_closure run 34      trial   top       routed    +4.1      0         +9.5 FF  0     0          sign-off, whole
+top_closure run 35      trial   top       routed    -49.6     -1,330    +5.8 FF  0     n/a        flow
+top_closure run 36      7743a12 slice     routed    +20.7     0         +10.9 FF 0     0          sign-off, whole
+top_closure run 36      7743a12 top       routed    +13.1     0         +7.0 FF  0     0          sign-off, whole
 ======================= ======= ========= ========= ========= ========= ======== ===== ========== ===================
 
 The slice_backend row is the sign-off command's own figure on the routed,
@@ -69,3 +72,6 @@ is the whole run of the slice closed to the port budgets per interface, and
 runs 32 and 34 give the sign-off command's figures (run 34 of a whole run,
 which failed routing on the ring's obstructions) and run 33 the flow's after
 the route ECO; runs 28 to 31 stopped in the routed stages and have no row.
+Run 35 gives the flow's figures after the route ECO on its last floorplan,
+and run 36 the sign-off command's figures of whole runs of both levels, the
+layout of the fix of the host gathers and the read check.

@@ -9,19 +9,18 @@ hardened copies of the partition `wae_slice`, 64 SRAM macros in all.
 
 ![wae_top routed](runs/pictures/wae_top_routed.png)
 
-Both levels read SIGNOFF PASS in their last whole sign-off runs: the slice
-on the frozen RTL of commit b1603e9, and the top on its layout of commit
-2302cee (run 21 of the run record Top closure):
-setup +10.8 ps at SS, hold +0.3 ps at FF, electrical, the port registers'
-clock check, IR drop (1.75%), crossings, DRC, LVS and routing all pass.
-`make signoff`, in one call from an empty build folder, rebuilt that layout
-and gave SIGNOFF PASS at both levels with the same figures (run record Top
-closure, Repeatability). Three of the project's own checks still miss and stand in
-`signoff/pending` with their best figures and causes: the forwarded clock
-`hb_clk`, six wire pieces of two nets inside the PLL keep-out ring, and 7 of
-the 26 slice port budgets. Release 1.0 (tag `v1.0`) was built and judged at
-commit fb8c863 (`runs/release_1_0.rst`). The figures in the table below are
-those of release 1.0 unless a row names a newer run.
+Both levels read SIGNOFF PASS in their last whole sign-off runs, on the
+layout of commit 7743a12 (run 36 of the run record Top closure), which
+carries the fix of the host gathers' start slots and of the read check's
+count of the records ahead of it: slice setup +20.7 ps and hold +10.9 ps,
+top setup +13.1 ps at SS and hold +7.0 ps at FF; electrical, the port
+registers' clock check, IR drop, crossings, DRC, LVS and routing all pass.
+Two of the project's own checks still miss and stand in `signoff/pending`
+with their best figures and causes: the forwarded clock `hb_clk` and 14 of
+the 26 slice port budgets. The PLL keep-out ring holds no foreign wire on
+this layout, although the via windows that let wires in on earlier layouts
+stay open. Release 1.0 (tag `v1.0`) was built and judged at commit fb8c863
+(`runs/release_1_0.rst`).
 
 The specification's clock insertion and skew are measured from `CLKOUT` over
 the sinks of both levels by the own clock-tree check (`make clock-tree`),
@@ -30,31 +29,31 @@ clock's registers and start at the clock root.
 
 ## Targets and results
 
-Figures are those of the release run at commit fb8c863 unless a row
-names another run.
+Figures are those of run 36 (commit 7743a12) unless a row names another
+run.
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained rate (bench) | at least 1,990 lines per 1,000 cycles | 1,999 | release, slice and top runs |
-| Read-check grant without contention | at most 7 cycles | 6 | release, slice run |
-| Slice size | about 24,000 cells | 16,653 synthesized at `STALL_DEPTH` 24, 23,267 placed and routed | first_synthesis, release |
-| Top size (own cells) | about 17,000 cells | 43,178 synthesized, 99,307 placed and routed (43,146 without buffers and ties, sign-off size check) | top_closure run 21, 2302cee |
-| Die, both levels | about 209,000 placed cells | 285,443 | top_closure run 21, make layout-measure-final |
-| Mutants caught, all and control | 85% and 70% | slice 100% and 100%, top 96.7% and 95% | bench_and_mutants, release |
-| Coverage, lines and branches | at least 90% | slice 99.7% and 99.3% | release |
-| Slice setup, SS / hold, FF (sign-off) | at least 0 | +20.8 ps / +11.0 ps | release |
-| Slice clock latency from pin / skew | 250 ps / 100 ps | 189 ps / 33 ps | release |
-| Slice IR drop | 1% | 0.91% | release |
-| Top setup, SS / hold, FF (sign-off) | at least 0 | +10.8 ps / +0.3 ps | top_closure run 21, 2302cee, whole run |
-| Flat setup, SS / hold, FF, both levels | at least 0 | +10.1 ps / +10.2 ps | top_closure run 21, make flat-timing |
-| Insertion from `CLKOUT` / skew, flat | 595 ps / 100 ps | 519.4 ps / 89.4 ps | top_closure run 21, make clock-tree |
-| Forwarded clocks `tp_clk` / `hb_clk` | 150 ps each | 102.1 ps / 287.0 ps at the later edge (`hb_clk` miss; 133.6 ps in run 34, not landed) | top_closure run 21, make clock-tree |
-| Slices' internal latency / clock pins | 250 ps / 300 ps | 225.5 to 226.6 ps / 255.3 to 285.1 ps | top_closure run 21, make clock-tree |
-| Port registers from their mean | 50 ps | 47.2 ps at FF, 0 of 2,819 over (sign-off clocks) | top_closure run 21, whole run |
-| SLVT share, both levels | at most 35% of cells | 2.9% (top 6.4%, slice 1.0%) | top_closure run 21, make layout-measure-final |
-| PLL keep-out | no foreign cell or wire below M8 | no cell; 6 wire pieces of two nets up to 16 nm inside, in the via windows (miss after three attempts) | top_closure run 21, make layout-measure-final; runs 22 to 24 |
-| Top IR drop | 2% per rail, 2% `VDD_PLL` | VDD 1.75%, VSS 1.61%, `VDD_PLL` 0.49% | top_closure run 21, whole run |
-| Slice die / top die | `die_area_um2` goals | 165.780 x 82.890 um / 443.502 x 390.960 um | release |
+| Sustained rate (bench) | at least 1,990 lines per 1,000 cycles | 1,999 | slice and top runs |
+| Read-check grant without contention | at most 7 cycles | 6 | slice run |
+| Slice size | about 24,000 cells | 16,653 synthesized at `STALL_DEPTH` 24, 23,377 placed and routed | first_synthesis, make layout-measure-final |
+| Top size (own cells) | about 17,000 cells | 43,259 synthesized, 96,407 placed and routed (43,227 without buffers and ties, sign-off size check) | whole run |
+| Die, both levels | about 209,000 placed cells | 283,423 | make layout-measure-final |
+| Mutants caught, all and control | 85% and 70% | slice 100% and 100%, top 96.7% and 95% | slice and top runs |
+| Coverage, lines and branches | at least 90% | slice 99.7% and 99.3% | slice run |
+| Slice setup, SS / hold, FF (sign-off) | at least 0 | +20.7 ps / +10.9 ps | slice run |
+| Slice clock latency from pin / skew | 250 ps / 100 ps | 190 ps / 38 ps | slice run |
+| Slice IR drop | 1% | 0.91% | slice run |
+| Top setup, SS / hold, FF (sign-off) | at least 0 | +13.1 ps / +7.0 ps | whole run |
+| Flat setup, SS / hold, FF, both levels | at least 0 | +8.6 ps / +9.6 ps | make flat-timing |
+| Insertion from `CLKOUT` / skew, flat | 595 ps / 100 ps | 509.9 ps / 78.0 ps | make clock-tree |
+| Forwarded clocks `tp_clk` / `hb_clk` | 150 ps each | 122.0 ps / 291.1 ps at the later edge (`hb_clk` miss; 133.6 ps in run 34, not landed) | make clock-tree |
+| Slices' internal latency / clock pins | 250 ps / 300 ps | 231.2 to 232.5 ps / 246.7 to 277.3 ps | make clock-tree |
+| Port registers from their mean | 50 ps | 46.0 ps at FF, 0 of 2,819 over (sign-off clocks) | whole run |
+| SLVT share, both levels | at most 35% of cells | 3.7% (top 5.8%, slice 2.7%) | make layout-measure-final |
+| PLL keep-out | no foreign cell or wire below M8 | no cell, no wire (the via windows stay open; run 21 had 6 wire pieces in them) | make layout-measure-final |
+| Top IR drop | 2% per rail, 2% `VDD_PLL` | VDD 1.76%, VSS 1.61%, `VDD_PLL` 0.49% | whole run |
+| Slice die / top die | `die_area_um2` goals | 165.780 x 82.890 um / 443.502 x 390.960 um | slice and top runs |
 
 The run records are in `runs/`, and the sign-off command's figures of each
 whole run in `runs/signoff.csv`.
@@ -64,34 +63,35 @@ whole run in `runs/signoff.csv`.
 The misses stand in `signoff/pending` with their figures, and the run record
 `runs/top_closure.rst` gives the causes and the attempts.
 
-- `hb_clk` at 287.0 ps at its falling edge (254.4 ps rising) against 150 ps
-  after three attempts (best 234.5 ps on minimum-width M6; a 0.16 um M6 trunk
-  broke the layer's on-grid rules; closer repeaters were slower).
-- Run 34 (`runs/attempts/run34_closed_ring_lane_budgets.diff`) closes all
-  three misses: the ring closed in the floorplan with its rows 5 um off it,
-  `hb_clk` at 133.6 ps on a drawn 0.16 um M6 lane, and every slice port
-  within a split set per interface and held in every stage of the top. Its
-  whole sign-off run passed slack, electrical, clocks, IR, DRC and LVS but
-  failed routing on 127 wires 24 nm from the ring's obstructions, which
-  sign-off reads as wide metal, so it is not landed. Release 1.1 waits on
-  that fix.
-- PLL keep-out: 6 wire pieces of two nets routed again on M4 to M7 lie up to
-  16 nm inside the ring, in the via windows left for the PLL's pins. Closing
-  the windows in the floorplan kept them out but cost the top's closure
-  (run 22); the two route ECO fixes left another net inside (run 23) or
-  shorts (run 24).
-- Slice port budgets: 7 of 26 ports take more than 650 ps outside the slice
+- `hb_clk` at 291.1 ps at its falling edge against 150 ps after three
+  attempts (best 234.5 ps on minimum-width M6; a 0.16 um M6 trunk broke the
+  layer's on-grid rules; closer repeaters were slower).
+- PLL keep-out: the ring holds no foreign wire on run 36's layout, but the
+  via windows left for the PLL's pins stay open, and the route ECO's second
+  routing of the nets past the PLL put wire pieces of two nets into them on
+  run 21's layout (6) and on the first layout of run 36 (7, up to 64 nm
+  inside). Closing the windows in the floorplan kept them out but cost the
+  top's closure (run 22); the two route ECO fixes left another net inside
+  (run 23) or shorts (run 24).
+- Slice port budgets: 14 of 26 ports take more than 650 ps outside the slice
   at SS (`make budgets`); hold budgets are met, and the flat timing of these
   ports passes. Three attempts loaded the budgets into the top's repairs
   (runs 25 to 27); each stopped at routing, since the buffers and faster
   wires found no room in the west strip beside the PLL ring.
-- `make signoff` from an empty build folder gave SIGNOFF PASS at both levels;
-  its own-check step stopped after the listed `hb_clk` miss until it gained
-  `make -k` (commit ae46bb4), and the own checks, run again on that build,
-  gave run 21's figures (run record Top closure, Repeatability). Run once
-  more in one call with that fix, on the same build, `make signoff` gave
-  SIGNOFF PASS at both levels with the lock check passing, and every own
-  check ran: only the three listed misses fail.
+- Run 34 closes the three misses on one layout: the ring closed in the
+  floorplan with its rows 5 um off it, `hb_clk` at 133.6 ps on a drawn
+  0.16 um M6 lane, and every slice port within a split set per interface and
+  held in every stage of the top. Its whole sign-off run failed routing on
+  127 wires 24 nm from the ring's obstructions, which sign-off reads as wide
+  metal. Run 35 carries the same changes with the ring drawn as lines of
+  least width, one on every track, and routes clean, but its top missed setup
+  by 49.6 ps on the paths from the ingress to the distributor's links.
+  Neither is landed, and release 1.1 waits on a closed top with these
+  changes.
+- The attempts' changes stay in `runs/attempts/`, outside the build and CI.
+  `run26_budgets_every_stage.diff` and `run27_budgets_routed.diff` apply at
+  commit 2302cee, `run34_closed_ring_lane_budgets.diff` at commit 7c7860a,
+  and `run35_ring_lines.diff` at commit c2d7f71.
 
 ## Layout
 
@@ -125,6 +125,7 @@ Verilator, Yosys and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make signoff` | both levels from their netlists to GDS with their hand-off views, then the sign-off command in full on the slice and the top, recorded in `runs/signoff.csv`, then the own checks; fails if any of them fails |
 | `make views` | the hand-off views of both levels into `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode |
 | `make views-compare`, `make budgets` | the top's Liberty against flat timing at its ports; the slice's port budgets against flat routed timing |
+| `make sdc-references` | the reference register of every port delay in the written SDC of both levels against the timer's choice on the extracted layout |
 | `make checks` | the own checks: scan shift (stitched and routed netlists), four-state, layout measures with the PLL keep-out, clock-tree figures from `CLKOUT` and flat timing of both levels with their parasitics |
 | `make check-cases` | each own check on a layout with a planted fault, which it must fail |
 | `make model` | the Murphi models (needs the `rumur` package) |
