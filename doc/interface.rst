@@ -392,10 +392,13 @@ Host-bridge duties
 * Take a write in every cycle in which ``wr_valid`` is high. The engine sends
   a write only against a credit, and its credit counter is zero after reset.
 * Return credits as single-cycle pulses on ``wr_credit``, at most 255
-  outstanding. The engine reserves a credit nine cycles before its write leaves
-  and can use a returned credit in the cycle after its pulse, so with each
-  credit returned R cycles after its write, 10 + R credits sustain one line a
-  cycle on a channel (26 credits for R = 16).
+  outstanding. The engine reserves a credit nine cycles before its write
+  leaves. Reservations go to the four slices of the channel in turn, each in
+  the slice's own start slot, one cycle in four. A returned credit is usable
+  from the cycle after its pulse, so a credit returned while the engine holds
+  none waits up to three cycles more. With each credit returned R cycles after
+  its write, 10 + R credits sustain one line a cycle on a channel (26 credits
+  for R = 16).
 * Complete every write on the channel that carried it, with its tag, within 96
   cycles, from the cycle in which ``wr_valid`` is high to the cycle in which
   ``cpl_valid`` is high, for the full rate of two lines a cycle. A completion

@@ -83,10 +83,11 @@ one a cycle.
 
 Host credits return a write's buffer place to the engine. A channel carries one
 line a cycle, so it needs as many credits as cycles between the reservation of
-a credit and its next use. The gather reserves a credit at the start slot, the
-line leaves nine cycles later, and a returned credit is usable in the cycle
-after its pulse. With the bridge returning each credit within 16 cycles,
-10 + 16 = 26 credits are needed. The engine counts up to 255.
+a credit and its next use. The gather reserves a credit at the start slot of
+the next slice in turn, the line leaves nine cycles later, and a returned
+credit is usable in the cycle after its pulse. With the bridge returning each
+credit within 16 cycles, 10 + 16 = 26 credits are needed. The engine counts up
+to 255.
 
 Page table
 ----------
