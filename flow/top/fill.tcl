@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
-open_stage $build_dir/10_route_eco.odb
+open_stage $build_dir/10_budget_swap.odb
 
 filler_placement $fill_masters
 global_connect
