@@ -83,7 +83,9 @@ $(eval $(call top_flow_stage,route_repair,$(TOP_BUILD)/10_route_repair.odb,$(TOP
   $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_HOOKS)))
 $(eval $(call top_flow_stage,route_eco,$(TOP_BUILD)/10_route_eco.odb,$(TOP_BUILD)/10_route_repair.odb \
   $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_HOOKS)))
-$(eval $(call top_flow_stage,budget_swap,$(TOP_BUILD)/10_budget_swap.odb,$(TOP_BUILD)/10_route_eco.odb \
+$(eval $(call top_flow_stage,forward_lane,$(TOP_BUILD)/10_forward_lane.odb,$(TOP_BUILD)/10_route_eco.odb \
+  $(TOP_SDC_FUNC) $(TOP_HOOKS)))
+$(eval $(call top_flow_stage,budget_swap,$(TOP_BUILD)/10_budget_swap.odb,$(TOP_BUILD)/10_forward_lane.odb \
   $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)))
 $(eval $(call top_flow_stage,fill,$(TOP_BUILD)/11_fill.odb,$(TOP_BUILD)/10_budget_swap.odb))
 $(eval $(call top_flow_stage,final,$(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef &,\

@@ -17,7 +17,7 @@ source [file join [file dirname [file normalize [info script]]] settings.tcl]
 # round that costs hold in either mode, or setup on the top's own paths, is
 # taken back.
 
-open_stage $build_dir/10_route_eco.odb {ss ff}
+open_stage $build_dir/10_forward_lane.odb {ss ff}
 set_mode func
 set spef $report_dir/budget_swap.spef
 extract_parasitics -ext_model_file $rcx_rules
