@@ -48,8 +48,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FUNC)
 set before [corner_slacks]
 # Arrivals at the forwarded clocks' ports, each from its own edge of
-# clk_core; read with func's scenes alone, since the shift scenes' clock has
-# another period.
+# clk_core. They are read with func's scenes alone: once the shift scenes
+# are defined, the arrivals are those of scan_clk.
 proc forward_figures {} {
   set lines {}
   set half [expr {[get_property [get_clocks clk_core] period] / 2.0}]
@@ -581,7 +581,6 @@ read_sdc $::env(TOP_SDC_FUNC)
 set forward_routed [forward_figures]
 add_shift_scenes $spef lane
 set routed [scene_slacks]
-set forward_after $forward_routed
 set repair_rounds 0
 proc hold_worst {} {
   return [expr {min([worst_slack -min -scene ff], [worst_slack -min -scene [lindex $::shift_scenes 1]])}]
@@ -594,7 +593,6 @@ if {[worst_slack -max -scene ss] < $route_setup_margin || [hold_worst] < $hold_m
   file delete $spef
   set spef [extract_for_timing]
   read_sdc $::env(TOP_SDC_FUNC)
-  set forward_after [forward_figures]
   add_shift_scenes $spef lane_after
 }
 set after [scene_slacks]
@@ -612,7 +610,8 @@ puts $report "lane on M6 track [microns $lane_y] um, $forward_lane_width um wide
 puts $report "tp_clk buffer moved to [microns $tp_x] [microns $tp_y] um; clock_forward_2 taken out"
 puts $report "[llength $taken_up] nets beside the new shapes taken up; router markers after each call: [join $markers {, }]"
 puts $report "\nrouted again, both modes\n$routed\nforwarded clocks at SS: $forward_routed\n"
-puts $report "$repair_rounds rounds of the routed repair, both modes after\n$after\nforwarded clocks at SS: $forward_after\n"
+puts $report "$repair_rounds rounds of the routed repair, both modes after\n$after"
+puts $report "(the lane's buffers and nets are held through the repair; make clock-tree measures the forwarded clocks on the final layout)\n"
 puts $report "taken up:\n[join $taken_up \n]"
 close $report
 if {[lindex $markers end] > 0} {
