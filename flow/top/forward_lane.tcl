@@ -590,6 +590,81 @@ if {[worst_slack -max -scene ss] < $route_setup_margin || [hold_worst] < $hold_m
     -top_routing_layer $top_signal_layer]
   run_hook route_repair $route_repair_rounds $route_setup_margin $hold_margin $rcx_rules $route_args
   set repair_rounds $route_repair_rounds
+}
+
+# The PLL's ring keeps its pins' slots and via windows open, and the router
+# may take any net through them. The nets that pass the PLL run beside the
+# ring's east edge and cross the lane's latitude, and on run 36's layout this
+# stage's routing took one of them (_039920_) onto two M4 tracks of an FBDIV
+# slot and an M5 track of its window, up to 160 nm inside. A net with a
+# piece below M8 in the ring has its wires taken up and is routed again with
+# temporary obstructions on the places of those pieces within the ring, on
+# their layers; the obstructions go once no net is left inside.
+set pll_box [[$block findInst u_pll] getBBox]
+set ring [list [expr {[$pll_box xMin] - [dbu $pll_keepout]}] [expr {[$pll_box yMin] - [dbu $pll_keepout]}] \
+  [expr {[$pll_box xMax] + [dbu $pll_keepout]}] [expr {[$pll_box yMax] + [dbu $pll_keepout]}]]
+set pll_nets {}
+foreach iterm [[$block findInst u_pll] getITerms] {
+  if {[$iterm getNet] ne "NULL"} {
+    dict set pll_nets [[$iterm getNet] getName] 1
+  }
+}
+proc ring_pieces {} {
+  global ring pll_nets keepout_layers
+  lassign $ring rx0 ry0 rx1 ry1
+  set pieces {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $pll_nets [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box [[$net getWire] getBBox]
+    if {$box eq "NULL" || $box eq "" || [$box xMin] >= $rx1 || [$box xMax] <= $rx0
+        || [$box yMin] >= $ry1 || [$box yMax] <= $ry0} {
+      continue
+    }
+    foreach shape [wire_boxes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer in $keepout_layers && $x0 < $rx1 && $x1 > $rx0 && $y0 < $ry1 && $y1 > $ry0} {
+        dict lappend pieces [$net getName] [list $layer [expr {max($x0, $rx0)}] [expr {max($y0, $ry0)}] \
+          [expr {min($x1, $rx1)}] [expr {min($y1, $ry1)}]]
+      }
+    }
+  }
+  return $pieces
+}
+set ring_log {}
+set ring_markers {}
+set temporary {}
+set ring_tries 4
+for {set try 1} {1} {incr try} {
+  set pieces [ring_pieces]
+  if {[dict size $pieces] == 0} {
+    break
+  }
+  if {$try > $ring_tries} {
+    stop_flow "nets still in the PLL ring after $ring_tries routings: [dict keys $pieces]"
+  }
+  dict for {name boxes} $pieces {
+    lappend ring_log "routing $try: $name, [llength $boxes] pieces in the ring"
+    foreach piece [lsort -unique $boxes] {
+      lassign $piece layer x0 y0 x1 y1
+      set obstruction [odb::dbObstruction_create $block [[$block getTech] findLayer $layer] $x0 $y0 $x1 $y1]
+      $obstruction setExceptPGNetsObstruction
+      lappend temporary $obstruction
+    }
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  run_hook edits_route_global
+  lappend ring_markers {*}[route_in_detail $report_dir/forward_lane_ring_drc.rpt]
+}
+foreach obstruction $temporary {
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength $ring_markers] > 0} {
+  lappend markers [lindex $ring_markers end]
+}
+
+if {$repair_rounds > 0 || [llength $ring_log] > 0} {
   file delete $spef
   set spef [extract_for_timing]
   read_sdc $::env(TOP_SDC_FUNC)
@@ -610,7 +685,13 @@ puts $report "lane on M6 track [microns $lane_y] um, $forward_lane_width um wide
 puts $report "tp_clk buffer moved to [microns $tp_x] [microns $tp_y] um; clock_forward_2 taken out"
 puts $report "[llength $taken_up] nets beside the new shapes taken up; router markers after each call: [join $markers {, }]"
 puts $report "\nrouted again, both modes\n$routed\nforwarded clocks at SS: $forward_routed\n"
-puts $report "$repair_rounds rounds of the routed repair, both modes after\n$after"
+puts $report "$repair_rounds rounds of the routed repair"
+if {[llength $ring_log] > 0} {
+  puts $report "PLL ring: [join $ring_log {; }]; router markers after each call: [join $ring_markers {, }]"
+} else {
+  puts $report "PLL ring: no foreign wire"
+}
+puts $report "both modes after\n$after"
 puts $report "(the lane's buffers and nets are held through the repair; make clock-tree measures the forwarded clocks on the final layout)\n"
 puts $report "taken up:\n[join $taken_up \n]"
 close $report
