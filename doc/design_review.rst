@@ -53,8 +53,8 @@ DR-11 Slice port budgets counted from the clock    high     Budgets count from t
 DR-12 Top storage of about 14,300 flip-flops on    medium   The gather and the ack merge take the slice  top synthesis count and scan
       four chains gives chains five times a                 links straight into their registers; the     chain lengths at placement
       slice's                                               top has sixteen chains
-DR-13 ``CLKOUT`` to ``hb_clk`` through a shared    medium   A dedicated untapped SLVT path on double-    clock tree run (not yet built)
-      RVT trunk exceeds 150 ps                              width M6, separate from the sink tree
+DR-13 ``CLKOUT`` to ``hb_clk`` through a shared    medium   A dedicated untapped SLVT path on a 0.16 um  ``make clock-tree``: 133.9 ps
+      RVT trunk exceeds 150 ps                              M6 lane, separate from the sink tree         (run 38)
 ===== ============================================ ======== ============================================ ==============================
 
 Second review
@@ -231,14 +231,15 @@ new figure. Column B's pins came 25 ps after column A's.
 Review of the release 1.1 changes
 ---------------------------------
 
-Four changes of the top were reviewed before they were built, each by a
-reviewer who had no part in it, from the requirements, the plan and the
-routed figures of run 21: the closed PLL ring (R5), the forwarded clock's
-lane (R6), the slice port split (R7) and a wider west strip (R8). Runs are
-those of the run record Top closure. Run 34 built R5 to R7 together; its
-sign-off failed routing on the case of R5-1. Run 35 built them again with the
-ring drawn as lines and missed setup, so none of the three is landed yet and
-their changes stand in ``runs/attempts``.
+Four changes of the top were reviewed before they were built, each apart
+from its design, from the requirements, the plan and the routed figures of
+run 21: the closed PLL ring (R5), the forwarded clock's lane (R6), the slice
+port split (R7) and a wider west strip (R8). Runs are those of the run record
+Top closure. Run 34 built R5 to R7 together; its sign-off failed routing on
+the case of R5-1. Run 35 built them again with the ring drawn as lines and
+missed setup. Run 38 lands R6 alone, with the lane drawn on the routed
+layout of run 36; R5 and R7 are not landed, and their changes stand in
+``runs/attempts``.
 
 ===== ============================================ ======== ============================================ ==============================
 Id    Failing case                                 Severity Fix                                          Covered by
@@ -259,21 +260,24 @@ R5-4  The closed ring lowers the global routes'    medium   Judged on the routed
       capacity round the slots and the corridor             not the slots, took the markers (R8-2)
 R5-5  A production floorplan would give the        low      None: the geometric keep-out measure stays   ``make layout-measure-final``
       keep-out to the PLL instance                          the gate on every build
-R6-1  The lane was never verified end to end:      high     Run 34 was closed with the lane and signed   run 34: ``hb_clk`` 133.6 ps,
-      nothing after the routed repair had run               off for slack, electrical and clocks         sign-off slack and electrical
-R6-2  The supply is cut under the lane in the      medium   Not done: the cut stays in the clock tree    listed in the run record
-      clock tree stage, after placement, so the             stage; the power grid check passes on the
-      grid report does not show it                          final layout
-R6-3  Drop and current density on the rail under   medium   Sign-off's drop analysis of run 34 covers    run 34 sign-off ``ir``
-      the lane were not checked                             the rail; signal and via current density
-                                                            is not checked by any step
-R6-4  ``make clock-tree`` read the rising edge     low      The check takes the later of both edges      ``make clock-tree``: 287.0 ps
-      only, and the lane's falling edge is later                                                         on run 21, 133.6 ps on run 34
+R6-1  The lane was never verified end to end:      high     The lane is drawn by a stage on the routed   run 38: ``hb_clk`` 133.9 ps,
+      nothing after the routed repair had run               design after the route ECO, followed by the  whole sign-off run of both
+                                                            routed repair, and the layout signed off     levels
+                                                            whole
+R6-2  The supply is cut under the lane in the      medium   Not done: the cut is made by the stage that  listed in the run record
+      clock tree stage, after placement, so the             draws the lane, after routing, so the grid
+      grid report does not show it                          stage's report still does not show it;
+                                                            sign-off's grid check reads the final layout
+R6-3  Drop and current density on the rail under   medium   Sign-off's drop analysis covers the rail;    run 38 sign-off ``ir``
+      the lane were not checked                             signal and via current density is not
+                                                            checked by any step
+R6-4  ``make clock-tree`` read the rising edge     low      The check takes the later of both edges      ``make clock-tree``: 133.9 ps
+      only, and the lane's falling edge is later                                                         on run 38
 R6-5  The stacks are single cuts and minimum-      low      Not done; listed                             none
       width metal under a BUFx16f's full load
-R6-6  ``hb_clk`` leaves about 125 ps earlier       low      The integration notes are to give both       not yet: lands with the lane
-      against the mean register arrival than                forwarded clocks' arrivals beside the mean
-      before, which the host bridge must balance
+R6-6  ``hb_clk`` leaves about 125 ps earlier       low      The integration notes give both forwarded    integration notes, Clocks;
+      against the mean register arrival than                clocks' arrivals beside the mean, from       ``make views``
+      before, which the host bridge must balance            ``wae_top_CORNER_clock.txt``
 R7-1  A 20 ps margin rests on the wrong            high     30 ps, one routed delay step of the slices'  run 34: every port within its
       mechanism: the routed balance moves the               clock pins                                   budget, least margin 25.5 ps
       slices' clocks in steps of 28 ps

@@ -12,7 +12,7 @@ clock and time the block.
 
 Both levels read SIGNOFF PASS in their last whole sign-off runs; the
 project's own checks that still miss are listed at the end. Figures marked *
-are those of the layout of commit 7743a12 (run 36 of the run record Top
+are those of the layout of commit 63d79d7 (run 38 of the run record Top
 closure).
 
 Outline and pins
@@ -65,23 +65,23 @@ Clock        Source                 Period   Insertion from ``CLKOUT``  Use
                                                                         registers
 ``scan_clk`` input port             10 ns                               every flip-flop while
                                                                         ``test_mode`` is 1
-``tp_clk``   output, ``clk_core``   1.000 ns 122.0 ps at the port*      transport, west
-``hb_clk``   output, ``clk_core``   1.000 ns 291.1 ps at the port*      host bridge, east
+``tp_clk``   output, ``clk_core``   1.000 ns 112.3 ps at the port*      transport, west
+``hb_clk``   output, ``clk_core``   1.000 ns 133.9 ps at the port*      host bridge, east
 ============ ====================== ======== ========================== ==========================
 
 Budgets at the ports count from the mean arrival of ``clk_core`` at the block's
 registers, so the transport's and the host bridge's trees must balance their
-registers to that mean. At the slow corner the mean arrival is 432.6 ps*
+registers to that mean. At the slow corner the mean arrival is 429.1 ps*
 after ``CLKOUT`` (``wae_top_ss_clock.txt`` of the views of that layout), and every
 port register must lie within 50 ps of it. A neighbour therefore inserts about
-322 ps* from the rising edge at the ``tp_clk`` pin (110.3 ps*), or about
-175 ps* from that at the ``hb_clk`` pin (257.6 ps*), to
+324 ps* from the rising edge at the ``tp_clk`` pin (105.3 ps*), or about
+302 ps* from that at the ``hb_clk`` pin (127.2 ps*), to
 its registers. ``make views`` writes the figures of the built layout at each
 corner into ``wae_top_CORNER_clock.txt``.
 
-The tree of ``clk_core`` reaches any sink at most 509.9 ps* after ``CLKOUT``
-against the limit of 595 ps. The slices' clock pins see it 246.7 to 277.3 ps*
-after ``CLKOUT``, and their own trees add 231.2 to 232.5 ps*. The forwarded
+The tree of ``clk_core`` reaches any sink at most 495.0 ps* after ``CLKOUT``
+against the limit of 595 ps. The slices' clock pins see it 235.3 to 262.6 ps*
+after ``CLKOUT``, and their own trees add 231.2 to 232.4 ps*. The forwarded
 clocks' figures in the table are those of their later edge, rising or
 falling. In the functional
 mode ``test_mode`` and ``scan_en`` must be 0.
@@ -198,7 +198,7 @@ Share                          Limit     Measured
 ``VDD_PLL`` at the PLL pins    2%        0.49%*
 ============================== ========= ==================================
 
-Each figure is that of the level's whole sign-off run of run 36.
+Each figure is that of the level's whole sign-off run of run 38.
 
 PLL
 ---
@@ -324,48 +324,40 @@ Accuracy of the views
 ``make views-compare`` times the top's SS view in a wrapper with the
 functional budgets, each port delay taken from the reference register's
 arrival in the flat timing, and sets the port slacks beside those of flat
-timing of both levels. On the layout of 7743a12* the inputs agree within
+timing of both levels. On the layout of 63d79d7* the inputs agree within
 1.5 ps at setup and 1.7 ps at hold (0.2 ps on the PLL's control inputs), and
-the outputs read 22 to 55 ps worse in the view: about 25 ps on every output
-but ``scan_out``, which reads 55 ps worse.
+the outputs read 20.6 to 52.1 ps worse in the view: about 24 ps on every
+output but ``scan_out``, which reads 52.1 ps worse.
 Flat timing credits the part of the tree that a port register shares with the
 reference register, which a view can't see, so the view is pessimistic at the
 outputs by about that much.
 
 ``make budgets`` holds each slice port to the 650 ps that the slice leaves
 outside for setup and the 0 ps for hold, worst of the eight slices, with the
-flat slack at the pin beside it. On the layout of 7743a12* 14 of 26 ports take
+flat slack at the pin beside it. On the layout of 63d79d7* 2 of 26 ports take
 more than their budget at SS and none at FF; the misses are below. Each still
 has positive flat slack, since the slices meet their own paths with margin.
 
 ================ ======== ========= ========== =========================== ==========
 Slice port       Corner   Budget    Outside    Worst pin                   Flat slack
 ================ ======== ========= ========== =========================== ==========
-``ack_data``     SS       650 ps    769.3 ps   ``u_slice_7/ack_data[50]``  +14.5 ps*
-``gnt_tag``      SS       650 ps    742.0 ps   ``u_slice_7/gnt_tag[6]``    +44.6 ps*
-``rec_data``     SS       650 ps    741.3 ps   ``u_slice_4/rec_data[1]``   +11.1 ps*
-``rck_page``     SS       650 ps    739.7 ps   ``u_slice_4/rck_page[5]``   +16.9 ps*
-``rck_tag``      SS       650 ps    728.8 ps   ``u_slice_4/rck_tag[15]``   +18.0 ps*
-``hwr_data``     SS       650 ps    719.1 ps   ``u_slice_3/hwr_data[58]``  +45.2 ps*
-``rec_side``     SS       650 ps    711.4 ps   ``u_slice_7/rec_side[13]``  +17.1 ps*
-``scan_out``     SS       650 ps    705.1 ps   ``u_slice_2/scan_out[2]``   +27.1 ps*
-``ack_valid``    SS       650 ps    703.8 ps   ``u_slice_4/ack_valid``     +14.1 ps*
-``ack_take``     SS       650 ps    702.7 ps   ``u_slice_7/ack_take``      +30.2 ps*
-``rck_valid``    SS       650 ps    673.6 ps   ``u_slice_4/rck_valid``     +73.4 ps*
-``rec_mask``     SS       650 ps    672.8 ps   ``u_slice_7/rec_mask[4]``   +42.2 ps*
-``rec_first``    SS       650 ps    654.9 ps   ``u_slice_7/rec_first``     +70.9 ps*
-``gnt_valid``    SS       650 ps    652.8 ps   ``u_slice_5/gnt_valid``     +34.8 ps*
+``rck_page``     SS       650 ps    687.7 ps   ``u_slice_4/rck_page[34]``  +55.2 ps*
+``ack_valid``    SS       650 ps    671.9 ps   ``u_slice_4/ack_valid``     +43.9 ps*
 ================ ======== ========= ========== =========================== ==========
 
-The slices far from the west edge send acknowledgements to, and take records
-from, registers fenced beside the transport's pins, so their wires take more
-than the 650 ps share. The top's repairs time the slices by their views, so
-they leave these wires alone while the top's own slack is positive. Three
-attempts loaded the budgets into the repairs (runs 25 to 27 of the run record
-Top closure); each stopped at routing, since the buffers and faster wires
-that the budgets ask for found no room in the west strip and the corridor
-beside the PLL ring. A split per interface, held in every stage of the
-top, met every budget on the layout of run 34, which is not landed. The budgets stand as planned and the misses are open.
+The slices far from the west edge send acknowledgements to, and take read
+checks from, registers fenced beside the transport's pins, so their wires
+take more than the 650 ps share. The top's repairs time the slices by their
+views, so they leave these wires alone while the top's own slack is
+positive. A stage after the route ECO therefore times every slice pin against
+its share and gives the cells of the paths over it the SLVT cell of the same
+footprint where hold can pay for it; on these two ports no such cell is
+left. Three attempts loaded the budgets into the repairs (runs 25 to 27 of
+the run record Top closure); each stopped at routing, since the buffers and
+faster wires that the budgets ask for found no room in the west strip and
+the corridor beside the PLL ring. A split per interface, held in every stage
+of the top, met every budget on the layout of run 34, which is not landed.
+The budgets stand as planned and the misses are open.
 
 Open items
 ----------
@@ -373,16 +365,15 @@ Open items
 =========================================== ========================== ==========
 Item                                        Figure                     Limit
 =========================================== ========================== ==========
-``hb_clk`` insertion from ``CLKOUT``        291.1 ps*                  150 ps
-slice port budgets                          14 at SS*                  none
+slice port budgets                          2 at SS*                   none
 =========================================== ========================== ==========
 
-Each miss stands with its cause in the sign-off pending list and in the run
+The miss stands with its cause in the sign-off pending list and in the run
 record Top closure. Sign-off's slack, electrical, clock, IR drop, DRC, LVS
-and routing checks pass at both levels: top setup +13.1 ps* at SS, hold
-+7.0 ps* at FF, IR drop 1.76% on VDD*.
+and routing checks pass at both levels: top setup +25.2 ps* at SS, hold
++7.1 ps* at FF, IR drop 1.76% on VDD*.
 
 The PLL keep-out ring holds no foreign cell or wire on this layout*. Its via
-windows at the east edge stay open to the router, and earlier layouts put
-wires of other nets into them, so every new layout must be measured again
-(``make layout-measure-final``).
+windows at the east edge stay open to the router, and the last routing stage
+routes again, with the places obstructed, any net that it finds inside; every
+new layout is measured again (``make layout-measure-final``).

@@ -195,11 +195,14 @@ Clock        Source               Period   Use
 ============ ==================== ======== =====================================
 
 A clock mux beside the PLL selects ``scan_clk`` when ``test_mode`` is 1. It
-drives two paths. One is a dedicated path of SLVT buffers on minimum-width M6
-with a free track on each side, along the middle channel to ``hb_clk``, with a
-short branch to ``tp_clk``. The other is the sink tree: a root buffer, a trunk
-on the same M6 wire along the middle channel with a repeater about every
-101 um, and a centre buffer between the columns. The centre buffer feeds three
+drives two paths. One is a dedicated path of two SLVT buffers along the
+middle channel to ``hb_clk``, with a short branch to ``tp_clk`` from a buffer
+beside the first. Once the top is routed, an ECO stage draws it as a 0.16 um
+M6 lane on the rail at the trunk's height, with that rail's M6 supply
+landings taken out under it and joined round it on M5. The other is the sink
+tree: a root buffer, a trunk on minimum-width M6 with a free track on each
+side along the middle channel, with a repeater about every 101 um, and a
+centre buffer between the columns. The centre buffer feeds three
 drivers at each column's clock pin line: one for the two slices north of the
 trunk, one for the two south of it, and one for the strip's registers. Each
 slice driver reaches one pin beside the channel and one 100 um away on M7.
@@ -261,7 +264,8 @@ skew across both levels                             100 ps
 
 The path to ``hb_clk`` is about 400 um. With the mux and RVT buffers on M6 it
 comes to about 185 ps with derates, so it is built in SLVT on its own untapped
-route (about 132 ps).
+route (about 132 ps; 133.9 ps at the falling edge as built, run 38 of the run
+record Top closure).
 
 Modes
 -----
@@ -312,7 +316,10 @@ slice, and the slice's budgets count from the mean arrival at its own registers
 too. A slice output register fires 200 to 250 ps after the slice's clock pin,
 which would use most of a budget counted from the pin. The top takes 650 ps of
 the period for the wire between a slice and a strip, and the slice keeps
-350 ps.
+350 ps. The top's stages time a slice by its views, which show the slice's
+own paths and not its share, so once the top is routed an ECO stage times
+every slice pin against the top's 650 ps and gives the cells of a path over
+it the SLVT cell of the same footprint, where hold can pay for it.
 
 Floorplan
 ---------

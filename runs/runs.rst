@@ -45,6 +45,9 @@ top_closure run 34      trial   top       routed    +4.1      0         +9.5 FF 
 top_closure run 35      trial   top       routed    -49.6     -1,330    +5.8 FF  0     n/a        flow
 top_closure run 36      7743a12 slice     routed    +20.7     0         +10.9 FF 0     0          sign-off, whole
 top_closure run 36      7743a12 top       routed    +13.1     0         +7.0 FF  0     0          sign-off, whole
+top_closure run 37      trial   top       routed    +8.9      0         +10.1 FF 0     n/a        flow
+top_closure run 38      63d79d7 slice     routed    +20.7     0         +10.9 FF 0     0          sign-off, whole
+top_closure run 38      63d79d7 top       routed    +25.2     0         +7.1 FF  0     0          sign-off, whole
 ======================= ======= ========= ========= ========= ========= ======== ===== ========== ===================
 
 The slice_backend row is the sign-off command's own figure on the routed,
@@ -74,4 +77,7 @@ which failed routing on the ring's obstructions) and run 33 the flow's after
 the route ECO; runs 28 to 31 stopped in the routed stages and have no row.
 Run 35 gives the flow's figures after the route ECO on its last floorplan,
 and run 36 the sign-off command's figures of whole runs of both levels, the
-layout of the fix of the host gathers and the read check.
+layout of the fix of the host gathers and the read check. Run 37 gives the
+flow's figures after the route ECO, and run 38 the sign-off command's
+figures of whole runs of both levels from an empty build folder: run 36's
+layout with the ``hb_clk`` lane and the SLVT step drawn on the routed top.

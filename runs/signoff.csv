@@ -22,16 +22,16 @@ wae_top,bench_lines_per_kcycle,1999
 wae_top,bench_read_check_cycles,6
 wae_top,bench_window_end_ns,4877
 wae_top,bench_window_start_ns,877
-wae_top,cell_area_um2,13467
+wae_top,cell_area_um2,13474.5
 wae_top,core_area_um2,171594
 wae_top,die_area_um2,173392
 wae_top,excepted_endpoints,12
 wae_top,exceptions,8
-wae_top,hold_slack_ns,0.007025
+wae_top,hold_slack_ns,0.007116
 wae_top,max_delays_ns,1
 wae_top,period_ns,10
-wae_top,power_mw,364.752
-wae_top,setup_slack_ns,0.013122
+wae_top,power_mw,365.716
+wae_top,setup_slack_ns,0.02524
 wae_top,synth_cells,43259
 wae_top,timed_endpoints,73621
-wae_top,wire_length_um,1.49261e+06
+wae_top,wire_length_um,1.4942e+06

@@ -10,17 +10,19 @@ hardened copies of the partition `wae_slice`, 64 SRAM macros in all.
 ![wae_top routed](runs/pictures/wae_top_routed.png)
 
 Both levels read SIGNOFF PASS in their last whole sign-off runs, on the
-layout of commit 7743a12 (run 36 of the run record Top closure), which
-carries the fix of the host gathers' start slots and of the read check's
-count of the records ahead of it: slice setup +20.7 ps and hold +10.9 ps,
-top setup +13.1 ps at SS and hold +7.0 ps at FF; electrical, the port
-registers' clock check, IR drop, crossings, DRC, LVS and routing all pass.
-Two of the project's own checks still miss and stand in `signoff/pending`
-with their best figures and causes: the forwarded clock `hb_clk` and 14 of
-the 26 slice port budgets. The PLL keep-out ring holds no foreign wire on
-this layout, although the via windows that let wires in on earlier layouts
-stay open. Release 1.0 (tag `v1.0`) was built and judged at commit fb8c863
-(`runs/release_1_0.rst`).
+layout of commit 63d79d7 (run 38 of the run record Top closure). It carries
+the fix of the host gathers' start slots and of the read check's count of
+the records ahead of it, and two stages on the routed top: the forwarded
+clock `hb_clk` drawn on a 0.16 um M6 lane, and the SLVT flavour for the
+cells of the slice port paths that run over their budget. Slice setup
++20.7 ps and hold +10.9 ps, top setup +25.2 ps at SS and hold +7.1 ps at
+FF; electrical, the port registers' clock check, IR drop, crossings, DRC, LVS
+and routing all pass. One of the project's own checks still misses and
+stands in `signoff/pending` with its figure and cause: 2 of the 26 slice
+port budgets. The PLL keep-out ring holds no foreign cell or wire; its via
+windows stay open to the router, and the stage that draws the lane routes
+again any net that it finds inside. Release 1.0 (tag `v1.0`) was built and
+judged at commit fb8c863 (`runs/release_1_0.rst`).
 
 The specification's clock insertion and skew are measured from `CLKOUT` over
 the sinks of both levels by the own clock-tree check (`make clock-tree`),
@@ -29,7 +31,7 @@ clock's registers and start at the clock root.
 
 ## Targets and results
 
-Figures are those of run 36 (commit 7743a12) unless a row names another
+Figures are those of run 38 (commit 63d79d7) unless a row names another
 run.
 
 | Target | Limit | Result | Run |
@@ -37,21 +39,22 @@ run.
 | Sustained rate (bench) | at least 1,990 lines per 1,000 cycles | 1,999 | slice and top runs |
 | Read-check grant without contention | at most 7 cycles | 6 | slice run |
 | Slice size | about 24,000 cells | 16,653 synthesized at `STALL_DEPTH` 24, 23,377 placed and routed | first_synthesis, make layout-measure-final |
-| Top size (own cells) | about 17,000 cells | 43,259 synthesized, 96,407 placed and routed (43,227 without buffers and ties, sign-off size check) | whole run |
-| Die, both levels | about 209,000 placed cells | 283,423 | make layout-measure-final |
+| Top size (own cells) | about 17,000 cells | 43,259 synthesized, 96,477 placed and routed (43,227 without buffers and ties, sign-off size check) | whole run |
+| Die, both levels | about 209,000 placed cells | 283,493 | make layout-measure-final |
 | Mutants caught, all and control | 85% and 70% | slice 100% and 100%, top 96.7% and 95% | slice and top runs |
 | Coverage, lines and branches | at least 90% | slice 99.7% and 99.3% | slice run |
 | Slice setup, SS / hold, FF (sign-off) | at least 0 | +20.7 ps / +10.9 ps | slice run |
 | Slice clock latency from pin / skew | 250 ps / 100 ps | 190 ps / 38 ps | slice run |
 | Slice IR drop | 1% | 0.91% | slice run |
-| Top setup, SS / hold, FF (sign-off) | at least 0 | +13.1 ps / +7.0 ps | whole run |
-| Flat setup, SS / hold, FF, both levels | at least 0 | +8.6 ps / +9.6 ps | make flat-timing |
-| Insertion from `CLKOUT` / skew, flat | 595 ps / 100 ps | 509.9 ps / 78.0 ps | make clock-tree |
-| Forwarded clocks `tp_clk` / `hb_clk` | 150 ps each | 122.0 ps / 291.1 ps at the later edge (`hb_clk` miss; 133.6 ps in run 34, not landed) | make clock-tree |
-| Slices' internal latency / clock pins | 250 ps / 300 ps | 231.2 to 232.5 ps / 246.7 to 277.3 ps | make clock-tree |
-| Port registers from their mean | 50 ps | 46.0 ps at FF, 0 of 2,819 over (sign-off clocks) | whole run |
-| SLVT share, both levels | at most 35% of cells | 3.7% (top 5.8%, slice 2.7%) | make layout-measure-final |
-| PLL keep-out | no foreign cell or wire below M8 | no cell, no wire (the via windows stay open; run 21 had 6 wire pieces in them) | make layout-measure-final |
+| Top setup, SS / hold, FF (sign-off) | at least 0 | +25.2 ps / +7.1 ps | whole run |
+| Flat setup, SS / hold, FF, both levels | at least 0 | +11.3 ps / +10.1 ps | make flat-timing |
+| Insertion from `CLKOUT` / skew, flat | 595 ps / 100 ps | 495.0 ps / 71.5 ps | make clock-tree |
+| Forwarded clocks `tp_clk` / `hb_clk` | 150 ps each | 112.3 ps / 133.9 ps at the later edge | make clock-tree |
+| Slices' internal latency / clock pins | 250 ps / 300 ps | 231.2 to 232.4 ps / 235.3 to 262.6 ps | make clock-tree |
+| Port registers from their mean | 50 ps | 41.7 ps at FF, 0 of 2,819 over (sign-off clocks) | whole run |
+| Slice port budgets at SS / FF | 650 ps outside the slice / 0 ps | 2 of 26 over (`rck_page` 687.7 ps, `ack_valid` 671.9 ps; miss) / none over | make budgets |
+| SLVT share, both levels | at most 35% of cells | 5.2% (top 10.1%, slice 2.7%) | make layout-measure-final |
+| PLL keep-out | no foreign cell or wire below M8 | no cell, no wire (the via windows stay open; the lane's stage routed one net out of them) | make layout-measure-final |
 | Top IR drop | 2% per rail, 2% `VDD_PLL` | VDD 1.76%, VSS 1.61%, `VDD_PLL` 0.49% | whole run |
 | Slice die / top die | `die_area_um2` goals | 165.780 x 82.890 um / 443.502 x 390.960 um | slice and top runs |
 
@@ -60,38 +63,38 @@ whole run in `runs/signoff.csv`.
 
 ## Open items
 
-The misses stand in `signoff/pending` with their figures, and the run record
+The one miss stands in `signoff/pending` with its figure, and the run record
 `runs/top_closure.rst` gives the causes and the attempts.
 
-- `hb_clk` at 291.1 ps at its falling edge against 150 ps after three
-  attempts (best 234.5 ps on minimum-width M6; a 0.16 um M6 trunk broke the
-  layer's on-grid rules; closer repeaters were slower).
-- PLL keep-out: the ring holds no foreign wire on run 36's layout, but the
-  via windows left for the PLL's pins stay open, and the route ECO's second
-  routing of the nets past the PLL put wire pieces of two nets into them on
-  run 21's layout (6) and on the first layout of run 36 (7, up to 64 nm
-  inside). Closing the windows in the floorplan kept them out but cost the
-  top's closure (run 22); the two route ECO fixes left another net inside
-  (run 23) or shorts (run 24).
-- Slice port budgets: 14 of 26 ports take more than 650 ps outside the slice
-  at SS (`make budgets`); hold budgets are met, and the flat timing of these
-  ports passes. Three attempts loaded the budgets into the top's repairs
-  (runs 25 to 27); each stopped at routing, since the buffers and faster
-  wires found no room in the west strip beside the PLL ring.
-- Run 34 closes the three misses on one layout: the ring closed in the
-  floorplan with its rows 5 um off it, `hb_clk` at 133.6 ps on a drawn
-  0.16 um M6 lane, and every slice port within a split set per interface and
-  held in every stage of the top. Its whole sign-off run failed routing on
-  127 wires 24 nm from the ring's obstructions, which sign-off reads as wide
-  metal. Run 35 carries the same changes with the ring drawn as lines of
-  least width, one on every track, and routes clean, but its top missed setup
-  by 49.6 ps on the paths from the ingress to the distributor's links.
-  Neither is landed, and release 1.1 waits on a closed top with these
-  changes.
+- Slice port budgets: 2 of 26 ports take more than 650 ps outside the
+  slice at SS, `rck_page` (687.7 ps) and `ack_valid` (671.9 ps), both at
+  `u_slice_4` (`make budgets`); hold budgets are met, and the flat timing of
+  these ports passes. The stage `budget_swap` leaves on the paths still
+  over only hold buffers, fixed cells and cells whose hold slack cannot pay
+  for the SLVT flavour. Three attempts loaded the budgets into the top's
+  repairs (runs 25 to 27); each stopped at routing, since the buffers and
+  faster wires found no room in the west strip beside the PLL ring.
+- PLL keep-out: the ring holds no foreign wire on run 38's layout, but the
+  via windows left for the PLL's pins stay open to the router. Routings of
+  the nets past the PLL put wire pieces into them on the layouts of runs 21
+  and 36 and on the first of run 38; the stage that draws the lane now
+  routes such a net again with its places obstructed. Closing the windows in
+  the floorplan kept them out but cost the top's closure (run 22); the two
+  route ECO fixes left another net inside (run 23) or shorts (run 24).
+- Run 34 met every budget, on the ring closed in the floorplan with its
+  rows 5 um off it and a split of the budgets per interface held in every
+  stage of the top. Its whole sign-off run failed routing on 127 wires 24 nm
+  from the ring's obstructions, which sign-off reads as wide metal. Run 35
+  carried the same changes with the ring drawn as lines of least width and
+  routed clean, but its top missed setup by 49.6 ps on the paths from the
+  ingress to the distributor's links. Neither is landed, and release 1.1
+  waits on a closed top with these changes.
 - The attempts' changes stay in `runs/attempts/`, outside the build and CI.
   `run26_budgets_every_stage.diff` and `run27_budgets_routed.diff` apply at
   commit 2302cee, `run34_closed_ring_lane_budgets.diff` at commit 7c7860a,
-  and `run35_ring_lines.diff` at commit c2d7f71.
+  `run35_ring_lines.diff` at commit c2d7f71, and
+  `run37_lane_in_clock_tree.diff`, the lane drawn in the clock tree stage,
+  at commit cdac8df.
 
 ## Layout
 
